@@ -1,0 +1,197 @@
+=================================
+RIME-MIPGEN design review results
+=================================
+
+The table records the faults found in the review of the plan, each with its failing
+case, the fix or the reason for none, and the bench run, assertion or flow run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - At L = 8 the first level-1 word of tile N + 1 is ready about 5 cycles after
+       its first beat, while the row-31 words and cross-tile texels of tile N arrive
+       10 to 30 cycles later. With one current tile, words 47 to 52 of tile N land
+       in the wrong SRAM or tile N + 1 overwrites tile N.
+     - serious
+     - A tile record per staging SRAM, written at admission, whose index travels with
+       every beat, sum and texel. One assembly context per SRAM.
+     - +test=workload, +test=formats
+   * - O2
+     - On every row 4j + 3 beat 3 finishes a level-1 word and a level-2 word
+       together (and a level-3 word on rows 7 and 23) for one single-port SRAM.
+     - serious
+     - A write queue of at least four words per staging SRAM, one write a cycle.
+     - +test=workload (all 53 beats of every tile compared), assertion against
+       write-queue overflow in stage_write
+   * - O3
+     - A tile emits 0 to 6 cross-tile texels, known only when its cascade ends, so a
+       drain started at the level-5 word misses words 47 to 52 or reads stale ones.
+     - serious
+     - crosstile ends each tile with an end-of-tile marker. The drain starts once
+       the marker has passed and the write queue is empty, over the words that the
+       tile record lists.
+     - +test=full_surface, +test=commits (last level below 11)
+   * - O4
+     - A commit at a tile boundary changed the last level between crosstile and drain
+       for one tile, and a cascade skipped for a disabled target left stale sums that
+       later normalize past 16 bits.
+     - serious
+     - Enable and last level are copied into the tile record at admission. The
+       cascade runs for every error-free tile, and the setting masks only emission.
+     - +test=commits
+   * - O5
+     - The cascade budget was stated against the wrong bound. With steps of 12 to 13
+       cycles, tile (63,63) stalls the input, because tail plus 53 drain beats must
+       fit in 128 cycles.
+     - minor
+     - The last staging write comes no later than 70 cycles after the tile's last
+       beat at L = 8.
+     - +test=full_surface (throughput figure)
+   * - O6
+     - A throughput figure read per tile can hide one lost cycle per tile.
+     - minor
+     - Cycles from the run's first accepted beat to its last, plus one, over the
+       run's tiles, unrounded.
+     - +test=workload (goal tile_cycles x lanes of 1,024 or less)
+   * - O7
+     - On the last beat the level-3, level-4 and level-5 texels and a cross-tile
+       texel reach the shared queue in one cycle.
+     - minor
+     - The queue takes several writes a cycle and is at least four deep.
+     - +test=workload (row 31 of every tile)
+   * - O8
+     - At L = 4 tile_tready is low every other cycle inside a tile, and a half-beat
+       level-3 update would form an unlisted single-cycle loop.
+     - minor
+     - The L = 4 ready pattern is specified, and lane_sum adds both half-beats into
+       one beat sum. Only L = 8 is built.
+     - +test=workload (ready pattern at L = 8), running-sum timing report
+   * - O9
+     - Port facts that a bit-exact bench needs were missing (column order in a beat,
+       channel bit positions, mip_tlast, tile_tuser constant within a tile).
+     - minor
+     - Stated in *RIME-MIPGEN interface*. A 2 x 2 block of RGB10A2 codes 48, 48, 49
+       and 49 normalizes to 3107, halfway between 3075 and 3139, and encodes to 48.
+     - +test=encode_ties, +test=formats
+   * - L1
+     - A core reset alone lost the programmed setting. The first tile after the reset
+       ran on defaults, and a reset shorter than a pclk period was never seen at
+       pclk.
+     - serious
+     - A configured flag cleared by core reset holds tile_tready low until a commit
+       is confirmed. An automatic commit request from the core crosses to pclk as a
+       level.
+     - +test=core_reset (non-default setting, reset of four clk_core cycles)
+   * - L2
+     - An APB reset during an open commit changed the registers while the core copied
+       them, giving a mix of old and default values or metastable active flops.
+     - serious
+     - The core captures when req rises and confirms three cycles later. An APB reset
+       before confirmation drops the commit.
+     - +test=apb_reset
+   * - L3
+     - A misplaced tile_tlast had no framing rule. Framing by beat count spreads one
+       early tlast over every later tile, and a truncated tile still updated the
+       cross-tile sums.
+     - serious
+     - A tile ends at tile_tlast or beat 127. Early or missing tlast is an error
+       class. An error tile sends nothing and makes no cross-tile update, and its
+       target's cross-tile levels stay off until (0,0).
+     - +test=errors
+   * - L4
+     - A core reset inside a cascade, with the source resuming at the next tile,
+       emitted a level-7 texel at 3/4 of its value with no error.
+     - serious
+     - A core reset turns off every target's cross-tile levels until its next (0,0),
+       and a first tile other than (0,0) is an order error.
+     - +test=core_reset
+   * - L5
+     - Registered, clock-gated port flops cannot fall while a reset is asserted.
+       tile_tready stays high until the next edge, APB completes a write that the
+       reset drops, and a gated east slice keeps mip_tvalid high with mip_tready low.
+     - serious
+     - tile_tready, mip_tvalid and apb_pready are gated by the synchronized reset,
+       and every clock gate ORs the reset into its enable.
+     - +test=core_reset, +test=apb_reset (reset with mip_tready low, access in the
+       first cycle after each reset)
+   * - L6
+     - Row-major order cannot be checked without the width. A lost tile (63,5)
+       followed by (0,6) passes as a row wrap.
+     - minor
+     - The order check learns each target's width at its first row wrap.
+     - +test=errors (dropped last tile of a row)
+   * - L7
+     - A commit can stay pending without limit (tile stream stopped mid-tile, core
+       held in reset), and stalling APB writes would hang the bus.
+     - minor
+     - A write to a target register during an open commit completes at once with
+       pslverr and has no effect.
+     - +test=commits
+   * - L8
+     - The tile and beat counters change every cycle, so a crossing bit by bit can
+       read any value.
+     - minor
+     - The counters cross in Gray code, with the crossing's delay spread bounded to
+       one clk_core period.
+     - +test=workload (counter reads under traffic)
+   * - B1
+     - Routing blockages drawn to the 0.048 um keep-out leave no legal spacing to the
+       next track, so the block loses all of M7 instead of one track in three.
+     - serious
+     - Blockages exactly 0.032 um wide on each reserved centre line. The 0.048 um
+       figure is kept for the DEF check only.
+     - global route, M7 DEF check
+   * - B2
+     - A macro placed only on the manufacturing grid leaves the staging SRAM pins
+       unreachable. Its 521 signal pins sit on M4 tracks at 0.048 um, and an off-track
+       y puts every access wire 0.008 um from the next pin.
+     - serious
+     - Each macro's y is snapped so that its pin centres lie on M4 tracks.
+     - floorplan check, global route
+   * - B3
+     - The macro arrangement needs a core at least 192 um wide, and a smaller netlist
+       than planned would give a narrower 54% outline.
+     - minor
+     - The minimum width is stated, and the macros are rearranged if the outline
+       comes out narrower, with the utilization kept.
+     - floorplan check
+   * - B4
+     - The cell limit of 100,000 allows twice the estimate of 50,000.
+     - minor
+     - None. The limit is a ceiling, because synthesis settings alone move the count
+       by half. The sizing parameter is set to come nearest 50,000 placed cells.
+     - cell count of each synthesis run
+   * - S1
+     - The automatic commit was requested by the inverse of the configured flag,
+       which is 1 while the core is held in reset. The APB side then opened a commit
+       that the core could not confirm, and every target write during bring-up failed
+       with pslverr.
+     - serious
+     - The request is a core flop that is 0 in core reset, rises after release and
+       clears when a commit is confirmed.
+     - +test=core_reset (targets programmed with the core held in reset)
+   * - S2
+     - An APB reset asserted near a pclk edge during an open commit reached the target
+       registers one edge before req, because flops sampled the asynchronously
+       asserted synchronizer output on different edges. The core saw req still high
+       over cleared registers and confirmed them.
+     - serious
+     - In each domain the synchronized reset passes two more flops, and every
+       synchronous reset uses the second. The ports are gated by both.
+     - +test=apb_reset
+   * - S3
+     - A power via stack centred on a free track passes a check of shape centres, but
+       its M7 pad is wider than 0.032 um. As a wide shape it needs 0.072 um to a top
+       bus wire on the neighbouring reserved track, and its edge lies closer.
+     - serious
+     - Only minimum-width (0.032 um) M7 shapes centred on free tracks are allowed,
+       power via pads included. The DEF check checks width as well as distance.
+     - M7 DEF check

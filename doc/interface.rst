@@ -1,0 +1,752 @@
+=====================
+RIME-MIPGEN interface
+=====================
+
+The block ``mipgen`` takes finished 32 x 32 color tiles from the tile buffer on a
+256-bit AXI4-Stream at its west edge and sends the encoded texels of their mip levels
+to the store unit on a 256-bit AXI4-Stream at its east edge. An APB3 register file on
+its own clock holds an enable and a last level for each of the eight render targets.
+The block is built with L = 8 filter lanes, so it takes one tile beat in every
+clk_core cycle. Both streams follow AXI4-Stream and the register port follows APB3.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 12 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Use
+   * - clk_core
+     - in
+     - 1
+     -
+     - south, centre
+     - core clock, 1,125 MHz (889 ps)
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - pclk
+     - in
+     - 1
+     -
+     - south
+     - APB clock, 200 MHz, asynchronous to clk_core
+   * - presetn
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low
+   * - tile_tvalid
+     - in
+     - 1
+     - clk_core
+     - west
+     - tile stream valid
+   * - tile_tready
+     - out
+     - 1
+     - clk_core
+     - west
+     - tile stream ready
+   * - tile_tlast
+     - in
+     - 1
+     - clk_core
+     - west
+     - last beat of a tile
+   * - tile_tdata
+     - in
+     - 256
+     - clk_core
+     - west
+     - eight texels of one row
+   * - tile_tuser
+     - in
+     - 17
+     - clk_core
+     - west
+     - target, tile x and y, format
+   * - mip_tvalid
+     - out
+     - 1
+     - clk_core
+     - east
+     - mip stream valid
+   * - mip_tready
+     - in
+     - 1
+     - clk_core
+     - east
+     - mip stream ready
+   * - mip_tlast
+     - out
+     - 1
+     - clk_core
+     - east
+     - last output beat of a tile
+   * - mip_tdata
+     - out
+     - 256
+     - clk_core
+     - east
+     - up to eight texels of one row of one level
+   * - mip_tkeep
+     - out
+     - 32
+     - clk_core
+     - east
+     - byte enables, four for each texel
+   * - mip_tuser
+     - out
+     - 27
+     - clk_core
+     - east
+     - target, level, texel x and y
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1 each
+     - pclk
+     - south
+     - APB3 control
+   * - apb_paddr
+     - in
+     - 12
+     - pclk
+     - south
+     - byte address
+   * - apb_pwdata
+     - in
+     - 32
+     - pclk
+     - south
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - pclk
+     - south
+     - read data
+   * - apb_pready, apb_pslverr
+     - out
+     - 1 each
+     - pclk
+     - south
+     - transfer done, transfer error
+   * - scan_en
+     - in
+     - 1
+     - both
+     - south
+     - scan shift enable, 0 in functional mode
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - south
+     - test mode, 0 in functional mode
+   * - scan_in
+     - in
+     - 17
+     - see use
+     - south
+     - chain inputs, chains 0 to 15 on clk_core, chain 16 on pclk
+   * - scan_out
+     - out
+     - 17
+     - see use
+     - south
+     - chain outputs, 0 in the RTL
+
+Every stream port is a full register slice. Data, valid and ready enter and leave
+through flops (apart from the reset gating described under Resets), and no
+combinational path runs from one port to another. apb_prdata, apb_pready and
+apb_pslverr also come from flops. scan_out is tied to 0 in the RTL and carries the
+last flop of its chain in the netlist.
+
+
+Tile stream
+===========
+
+A tile is 128 beats in row order, four beats to a row. Beat b (counted from 0) carries
+row b / 4 (integer division) of the tile, and its texel i (tile_tdata bits 32i+31 to
+32i) is column 8 (b mod 4) + i. tile_tlast is set on beat 127 and on no other beat of
+a tile.
+
+.. list-table:: tile_tuser fields
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Meaning
+   * - target
+     - 2:0
+     - render target, 0 to 7
+   * - tile x
+     - 8:3
+     - tile column in the surface, 0 to 63
+   * - tile y
+     - 14:9
+     - tile row in the surface, 0 to 63
+   * - format
+     - 16:15
+     - texel format, see Texel formats
+
+The block reads tile_tuser with the first beat of a tile only. The source must hold it
+constant over the tile, and the values on later beats are ignored.
+
+A surface is a power of two from 32 to 2048 texels on each side, square or not. Tiles
+of one target arrive in row-major order starting at tile (0,0), and tiles of
+different targets may interleave tile by tile. The block is never told the size of a
+surface.
+
+
+Texel formats
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 17 17 17 17
+
+   * - Code
+     - Format
+     - R
+     - G
+     - B
+     - A
+   * - 0
+     - RGBA8 UNORM
+     - 7:0
+     - 15:8
+     - 23:16
+     - 31:24
+   * - 1
+     - RGBA8 sRGB
+     - 7:0
+     - 15:8
+     - 23:16
+     - 31:24
+   * - 2
+     - RGB10A2 UNORM
+     - 9:0
+     - 19:10
+     - 29:20
+     - 31:30
+   * - 3
+     - reserved
+     -
+     -
+     -
+     -
+
+Output texels use the layout of the format of the tile that produced them.
+
+
+Texel arithmetic
+================
+
+Every channel of an input texel is first expanded to a 16-bit linear value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Channel
+     - Linear value
+   * - RGBA8 UNORM, every channel
+     - ``c * 257``
+   * - RGBA8 sRGB, R, G and B
+     - the 256-entry decode table of the reference model (package mipgen_model_pkg),
+       which holds ``round(65535 * EOTF(c / 255))`` for the sRGB transfer function
+   * - RGBA8 sRGB, A
+     - ``c * 257``
+   * - RGB10A2, R, G and B
+     - ``{c, c[9:4]}``, the 10-bit code followed by its top six bits
+   * - RGB10A2, A
+     - ``a * 21845``
+
+A texel of level k covers 2^k x 2^k texels of level 0. Its value in each channel is
+computed from the exact sum S of the linear values of those texels, which is 16 + 2k
+bits wide, as ``v = (S + 2^(2k-1)) >> 2k``. v is then encoded to the code whose linear
+value, by the table above, is nearest to v. When v lies exactly halfway between two
+codes, the lower code is taken. Every level is rounded once from its exact sum, never
+from a rounded level.
+
+As an example, a 2 x 2 block of RGB10A2 red codes 48, 48, 49 and 49 has linear values
+3075, 3075, 3139 and 3139. The sum is 12428 and v = 3107, which lies halfway between
+3075 and 3139, so the level-1 code is 48. Rounding ``v * 1023 / 65535`` would give 49.
+
+A texel of level 6 or above covers tiles that may have different formats. Its sum is
+formed from linear values, so the mix of formats does not matter, and it is encoded in
+the format of the tile that completes its block.
+
+
+Levels
+======
+
+A surface of W x H tiles has levels 1 to 5 + log2(min(W, H)). Levels 1 to 5 lie inside
+one tile and are computed for every tile. A level-k block for k of 6 or more covers
+2^(k-5) x 2^(k-5) tiles, and its texel is produced with the tile whose x and y both
+have their low k - 5 bits all ones. That tile never arrives on a surface too small for
+level k, so the block needs no surface size.
+
+A tile sends the words of its levels only when its target is enabled, the tile has no
+error, and the level is no higher than the target's last level. A texel of level 6 or
+above also needs the target's cross-tile levels to be on (see Errors and tile order).
+The enable and last level are those of the active set when the tile was admitted,
+which is at or after the acceptance of its first beat. For a texel of level 6 or above
+they are those of the tile that completes the block.
+
+
+Mip stream
+==========
+
+Each output beat is one word of the tile's staging memory. The word map is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 12 16 20
+
+   * - Word
+     - Level
+     - Content
+     - Texels
+     - mip_tkeep
+     - First column
+   * - 0 to 31
+     - 1
+     - row (word / 2), half h = word mod 2 holds columns 8h to 8h + 7
+     - 8
+     - 0xFFFFFFFF
+     - 8h
+   * - 32 to 39
+     - 2
+     - row word - 32
+     - 8
+     - 0xFFFFFFFF
+     - 0
+   * - 40 to 43
+     - 3
+     - row word - 40
+     - 4
+     - 0x0000FFFF
+     - 0
+   * - 44, 45
+     - 4
+     - row word - 44
+     - 2
+     - 0x000000FF
+     - 0
+   * - 46
+     - 5
+     - the tile's one texel
+     - 1
+     - 0x0000000F
+     - 0
+   * - 47 to 52
+     - 6 to 11
+     - one texel of level word - 41
+     - 1
+     - 0x0000000F
+     - 0
+
+Texel i of a word is in mip_tdata bits 32i+31 to 32i and holds column
+(first column + i) of its row. mip_tkeep bits 4i+3 to 4i are set when texel i is
+present. Texel slots that are not present carry 0.
+
+.. list-table:: mip_tuser fields
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Meaning
+   * - target
+     - 2:0
+     - render target of the tile
+   * - level
+     - 6:3
+     - level of the beat, 1 to 11
+   * - texel x
+     - 16:7
+     - level-k column of the beat's first texel
+   * - texel y
+     - 26:17
+     - level-k row of the beat
+
+For a word of level k of 5 or less, texel x is ``tile_x * (32 >> k)`` plus the word's
+first column, and texel y is ``tile_y * (32 >> k)`` plus the word's row. For a word of
+level k of 6 or more, texel x is ``tile_x >> (k - 5)`` and texel y is
+``tile_y >> (k - 5)``, taken from the tile that completes the block.
+
+A tile sends its words in increasing word order. The in-tile words are those of levels
+1 to the last level, and the cross-tile words are those of the levels that the tile
+completed and was allowed to send. A tile sends at most 53 beats. mip_tlast is set on
+the tile's last beat. A tile with nothing to send, such as a tile of a disabled target
+or a tile with an error, sends no beat at all. Tiles leave in the order in which
+their first beats were accepted, and the beats of two tiles never interleave.
+
+With mip_tready held high since a tile's first beat, the tile's last output beat is
+offered no later than 160 clk_core cycles after its last input beat.
+
+
+Throughput
+==========
+
+With tile_tvalid and mip_tready held high and the block configured, tile_tready is
+high in every cycle, so a tile takes 128 cycles and the input carries 36 GB/s. At
+L = 8, outside reset and after the first commit, the only cause of a low tile_tready
+is the first beat of a tile that finds both staging memories still in use, which can
+only follow a low mip_tready. The testbench must accept tile_tready low in any cycle.
+
+The throughput figure is measured on a run with tile_tvalid and mip_tready held high.
+tile_cycles is the number of cycles from the run's first accepted beat to its last,
+plus one, divided by the number of tiles in the run, and is not rounded. The bench
+prints ``FIGURE tile_cycles X`` and ``FIGURE lanes L``. The goal is
+tile_cycles x lanes of 1,024 or less.
+
+
+Registers
+=========
+
+The registers sit on a 12-bit byte address. Every register is 32 bits wide and word
+aligned. Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 12 56
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x0
+     - [0] COMMIT. Writing 1 opens a commit, writing 0 has no effect. Reads 1 while
+       a commit is open.
+   * - 0x004
+     - STATUS
+     - RO
+     - see text
+     - [0] COMMIT_OPEN, the same as CTRL.COMMIT. [1] CONFIGURED, the core has
+       confirmed a commit since its last reset. [2] CORE_RESET, the core is held in
+       reset. [3] AUTO_COMMIT, the open commit was requested by the core.
+   * - 0x008
+     - ERROR
+     - RW1C
+     - 0x0
+     - [0] TLAST, [1] FORMAT, [2] ORDER. Sticky, cleared by writing 1.
+   * - 0x00C
+     - TILE_COUNT
+     - RO
+     - 0 at core reset
+     - [31:0] tiles admitted since the core reset, wrapping
+   * - 0x010
+     - BEAT_COUNT
+     - RO
+     - 0 at core reset
+     - [31:0] beats accepted since the core reset, wrapping
+   * - 0x040 + 4t
+     - TARGET_t, t = 0 to 7
+     - RW
+     - 0x000000B1
+     - [0] ENABLE, reset 1. [7:4] LAST_LEVEL, 1 to 11, reset 11.
+
+STATUS[1] and STATUS[2] follow the core through a two-flop synchronizer and are not
+reset by presetn. CTRL.COMMIT, STATUS[0] and STATUS[3] read 0 after an APB reset,
+except that CTRL.COMMIT and COMMIT_OPEN stay 1 while an acknowledge from before the
+reset is still high.
+
+TILE_COUNT counts every admitted tile, error tiles included. BEAT_COUNT counts every
+accepted beat, including beats that are discarded after a missing tile_tlast. Both
+cross to pclk in Gray code, so a read returns a value that the counter held a few
+cycles earlier, never a mixture of two values. With the tile stream idle for 4 pclk
+cycles the value read is exact. Neither counter is changed by presetn.
+
+.. list-table:: Transfers that complete with apb_pslverr
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Effect
+   * - address not in the map, or apb_paddr[1:0] not 0
+     - no register changes, read data 0
+   * - write to TARGET_t while a commit is open
+     - no effect
+   * - write to TARGET_t with LAST_LEVEL of 0 or 12 to 15
+     - no effect, ENABLE is not written either
+
+Every other transfer completes with apb_pslverr low. A write to STATUS, TILE_COUNT or
+BEAT_COUNT has no effect. A write of COMMIT = 1 while a commit is open has no effect.
+
+
+APB timing
+==========
+
+Every transfer has exactly one wait state. After the setup cycle (apb_psel high,
+apb_penable low), the access phase lasts two cycles, with apb_pready low in the first
+and high in the second. apb_prdata and apb_pslverr are valid in the cycle in which
+apb_pready is high. A write takes effect at the end of the first access cycle, so a
+read that follows it returns the new value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 14 40
+
+   * - pclk cycle
+     - apb_psel
+     - apb_penable
+     - apb_pready
+     - Note
+   * - 1
+     - 1
+     - 0
+     - 0
+     - setup, address and write data valid
+   * - 2
+     - 1
+     - 1
+     - 0
+     - wait state
+   * - 3
+     - 1
+     - 1
+     - 1
+     - transfer completes at the end of the cycle
+
+A new setup cycle may follow in cycle 4.
+
+
+Configuration commit
+====================
+
+The core works from an active set of enables and last levels, which it holds apart
+from the registers. A commit copies all eight TARGET_t registers into the active set
+at once. Software opens one by writing CTRL.COMMIT = 1. While it is open, CTRL.COMMIT
+and STATUS.COMMIT_OPEN read 1 and writes to TARGET_t are refused with apb_pslverr.
+The core captures the registers, confirms the capture, sets CONFIGURED and
+acknowledges, and the commit then closes. With the core out of reset and both clocks
+running, a commit closes no later than 12 pclk cycles after the write that opened it.
+
+The new set applies to every tile whose first beat is accepted after the commit has
+closed. A tile whose first beat was accepted earlier uses either set. With mip_tready
+held high, a tile whose first beat was accepted before the write that opened the
+commit completed uses the old set. Every tile uses one set for all of its levels, because the enable and last level are
+copied into the tile's record when the tile is admitted.
+
+The core also requests a commit by itself. Its request is a core flop that is 0 while
+the core is in reset, rises in the first cycle after the core reset ends, and clears
+when a commit is confirmed. The APB side opens a commit whenever it sees that request
+with no commit open, and STATUS.AUTO_COMMIT then reads 1. A core reset therefore
+keeps the programmed registers, however short the reset.
+
+
+Start-up
+========
+
+tile_tready stays low until the core has confirmed a commit after its reset. The usual
+bring-up is as follows:
+
+1. Release presetn with rst_core_n held low. STATUS.CORE_RESET reads 1, and no commit
+   is requested while the core is held in reset.
+2. Write the TARGET_t registers. They are accepted without error.
+3. Release rst_core_n. The core requests a commit, which copies the programmed values,
+   and tile_tready rises no later than 12 pclk cycles after rst_core_n rises.
+
+When both resets are released together, the automatic commit carries the register
+defaults (every target enabled with all levels). Writes to TARGET_t made while that
+commit is open are refused, so software that changes the setting then waits for
+COMMIT_OPEN to read 0, writes the registers and commits.
+
+A COMMIT written while the core is held in reset stays open until the core leaves
+reset, and is then completed by the core. Writes to TARGET_t in that time are refused.
+
+Tiles are accepted only after a commit, so after a core reset the tile stream waits
+for pclk to run and for presetn to be released.
+
+
+Errors and tile order
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 12 24
+
+   * - Class
+     - Cause
+     - ERROR bit
+     - Found at
+   * - tlast
+     - tile_tlast before beat 127, or beat 127 without tile_tlast
+     - 0
+     - that beat
+   * - format
+     - format code 3
+     - 1
+     - first beat
+   * - order
+     - tile out of row-major order for its target
+     - 2
+     - first beat
+
+A tile ends at tile_tlast or at beat 127, whichever comes first. When tile_tlast comes
+early, the tile ends there with a tlast error, and the next beat starts a new tile.
+When beat 127 has no tile_tlast, the tile ends at beat 127 with a tlast error, and the
+beats after it up to and including the next beat with tile_tlast are accepted and
+discarded (tile_tready stays high). Discarded beats do not form a tile.
+
+The order check keeps for each target the last admitted tile and, once learnt, the
+surface width in tiles. A tile (x,y) is in order in any of these cases:
+
+* It is (0,0), which also forgets the width.
+* x = last x + 1 and y = last y, and x is below the width when the width is known.
+* x = 0 and y = last y + 1, and last x + 1 equals the width when the width is known.
+  The first such row wrap learns the width as last x + 1.
+
+After a core reset every target accepts only (0,0). Every admitted tile, with or
+without an error, becomes the target's last tile, so one lost tile costs one error.
+
+A tile with an error of any class is consumed in full, sends no beat and makes no
+update of the cross-tile sums. Its target's cross-tile levels (6 to 11) stay off
+until the target's next error-free tile (0,0), which turns them on again. Levels 1 to 5
+of later error-free tiles are sent as usual. A core reset turns off the cross-tile
+levels of every target in the same way. Errors never stall or stop the block.
+
+An error is visible in ERROR no later than 16 pclk cycles after the beat at which it
+is found. Every error sets its bit, even when errors of one class follow on
+consecutive cycles, except near an APB reset as given under Resets.
+
+
+Resets
+======
+
+Each clock domain has its own reset path. The port reset is asserted asynchronously
+and released through a two-flop reset synchronizer, whose output rst_sync_n falls at
+once and rises at the second rising clock edge after the release (the third when the
+release meets that edge's setup window). Two further flops delay it to rst_n, which
+rises two edges after rst_sync_n. Every synchronous reset in the domain uses rst_n.
+In test mode (scan_mode = 1) rst_sync_n follows the port reset directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Port
+     - Domain
+     - Gated by
+   * - tile_tready
+     - clk_core
+     - rst_sync_n and rst_n of clk_core
+   * - mip_tvalid
+     - clk_core
+     - rst_sync_n and rst_n of clk_core
+   * - apb_pready
+     - pclk
+     - rst_sync_n and rst_n of pclk
+
+The gating by rst_sync_n makes these ports fall as soon as the port reset is asserted,
+with or without a running clock. The gating by rst_n keeps them low after release
+until the logic behind them has left reset. No port accepts or offers a transfer
+while the logic behind it is in reset.
+
+A core reset alone (rst_core_n low, presetn high) does the following:
+
+* tile_tready and mip_tvalid fall at once. A tile that was being received, tiles in
+  the pipeline and output that was not yet accepted are lost, and an output tile may
+  end without mip_tlast.
+* CONFIGURED clears, and the active set is kept but not used until the next commit.
+* Every target's order state and cross-tile levels are cleared, so the first tile of
+  each target must be (0,0).
+* TILE_COUNT and BEAT_COUNT return to 0. ERROR and the registers are kept.
+* A commit that is open is completed by the core once it leaves reset.
+
+After release, the automatic commit copies the programmed registers and tile_tready
+rises as described under Start-up.
+
+An APB reset alone (presetn low, rst_core_n high) does the following:
+
+* apb_pready falls at once, and the registers return to their reset values.
+* The core keeps its active set, and tiles flow on without a pause.
+* A commit that the core has not yet confirmed is dropped. A commit that the core has
+  confirmed stays in force. The active set is then either the old set or the complete
+  new set, never a mix.
+* No commit is opened after the release, unless the core is still requesting one.
+* ERROR returns to 0. An error found while presetn is low, or within 64 clk_core
+  cycles before or after presetn rises, may not be recorded.
+
+In the first cycle after a reset ends, a port that belongs to that domain behaves as
+follows. A tile beat presented on tile_tvalid is held (tile_tready low) until the
+commit described under Start-up has been confirmed, and is then accepted. mip_tvalid
+stays low until a new tile has been processed. An APB transfer whose setup cycle falls
+in the first pclk cycle after presetn rises is held with apb_pready low until rst_n
+of pclk is high, and then completes normally with its outcome as in Registers. It
+completes no later than the seventh rising edge of pclk after presetn rises.
+
+
+Concurrent requests
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - commit while tiles flow
+     - Each tile uses exactly one set, as given under Configuration commit. For a
+       tile whose first beat was accepted before the commit closed, the choice is free
+       within the rules given there.
+   * - APB reset during a commit
+     - Before the core confirms, the commit is dropped and the old set stays. After
+       it, the new set stays. Which of the two applies near the confirmation is free,
+       but never a mix of both.
+   * - core reset during a commit
+     - The commit completes after the core leaves reset.
+   * - write to TARGET_t in the cycle in which a commit opens
+     - The write takes effect and the commit carries the new value.
+   * - COMMIT write in the cycle in which the core's request opens a commit
+     - One commit opens, and AUTO_COMMIT reads 0.
+   * - error in the cycle in which software clears its ERROR bit
+     - The bit stays set.
+   * - counter read while the counter changes
+     - The old or the new value is returned.
+   * - error tile among tiles that build a cross-tile block
+     - The error tile adds nothing to the sums, and its target's cross-tile levels
+       stay off until its next error-free (0,0). No texel of level 6 or above is sent
+       for that target in between.
+   * - two tiles' texels at the staging writer
+     - The last rows and cross-tile texels of one tile are still being written when
+       the first texels of the next tile arrive. Each texel carries its tile's record
+       and each staging memory has its own assembly and write queue, so every tile's
+       output is complete and the tiles never mix.
+   * - mip_tready low over several tiles
+     - The staging memories fill, and the first beat of the next tile waits at the
+       input. Nothing is lost.
+   * - core reset while a beat waits on a low mip_tready
+     - mip_tvalid falls at once and the beat is lost.
+   * - reset of one domain while the other carries traffic
+     - The other domain runs on as described under Resets.
+
+
+Lane count
+==========
+
+The block is built with L = 8, and only that value is built and tested. A build with
+L = 4 would take each beat over two cycles. Inside a tile tile_tready would then be low
+in the cycle after every accepted beat, so a tile would take 256 cycles and
+tile_cycles x lanes would still be 1,024. Every other rule in this document would be
+unchanged.

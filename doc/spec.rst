@@ -1,0 +1,672 @@
+=========================
+RIME-MIPGEN specification
+=========================
+
+RIME-MIPGEN is the tile-writeback mipmap generator of the GPU. One instance sits in
+each of the four tile store paths. It taps finished 32 x 32 color tiles on their way to
+memory, reduces each tile to its in-tile mip levels 1 to 5, carries partial sums
+across tiles for levels 6 to 11, and streams the encoded mip texels to the store unit
+beside the tiles. The block is hardened on ASAP7 as one flat block, ``mipgen``,
+closed at 889 ps (1,125 MHz) on clk_core at the SS corner (0.63 V, 100 C). It is built
+with L = 8 filter lanes, so it takes a tile in 128 cycles, which is 36 GB/s of tile
+data.
+
+What is seen at the ports and registers, including the texel arithmetic, the output
+word map and every reset and concurrency rule, is specified in *RIME-MIPGEN
+interface*. This document covers how the block is built and placed.
+
+
+Function
+========
+
+Each tile arrives as 128 beats of eight texels in row order. Every channel is
+expanded to 16-bit linear, with sRGB color going through a 256-entry decode table.
+A level-k texel is the exact sum of its 2^k x 2^k base texels, normalized once with
+rounding half up and then encoded to the nearest code with ties going to the lower
+code. Because every level is rounded once from exact sums, the output is bit-exact
+against the reference model (package mipgen_model_pkg), which also holds the tables.
+The RTL tables are generated from that package.
+
+Levels 1 to 5 are complete inside one tile. Levels 6 to 11 span tiles, so their sums
+are kept in SRAM per render target, and a level-k texel is emitted with the tile that
+completes its 2^(k-5) x 2^(k-5) block of tiles. A surface therefore needs no size
+register. The chain of levels stops where the shorter side of the surface reaches one
+texel, because every level is defined on square footprints.
+
+Each tile's output is assembled in one of two staging SRAMs and drained as one burst
+of at most 53 beats. The configuration (an enable and a last level for each of eight
+targets) lives in an APB register file on its own clock and is copied into the core
+as a whole by a commit.
+
+
+Pipeline and units
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Unit
+     - Work
+     - Clock
+   * - tile_in
+     - west register slice, beat and row counters, tile admission, tile records,
+       error and order checks
+     - clk_core
+   * - unpack, decode
+     - eight lanes, each splitting its texel and expanding every channel, with an
+       sRGB table per color channel per lane, registered on both sides
+     - clk_core
+   * - lane_sum
+     - pairwise, quad and beat sums of the lanes, pipelined and free to retime
+     - clk_core
+   * - reduce
+     - level-1 row buffer, level-2 and level-3 row partial sums, level-4 and
+       level-5 running sums
+     - clk_core
+   * - normalize, encode
+     - round, shift and encode per format over two or three stages, in dedicated
+       lanes for levels 1 and 2 and one shared lane for levels 3 to 11
+     - clk_core
+   * - crosstile
+     - read-add-write of the level 6 to 11 partial sums, emission of completed
+       cross-tile texels, end-of-tile marker
+     - clk_core
+   * - stage_write
+     - assembles output words and writes them to the staging SRAM named by each
+       texel's tile record
+     - clk_core
+   * - drain, mip_out
+     - reads a finished staging SRAM in word order, east register slice
+     - clk_core
+   * - apb_regs
+     - register file, commit handshake, status synchronizers
+     - pclk
+
+A tile is admitted at its first beat when a staging SRAM is free. Admission writes a
+tile record with the target, the tile position, the format, the staging index, the
+target's enable and last level, the target's cross-tile state and the error state.
+There are two records, one per staging SRAM, and every beat, sum and texel carries its
+record index down the pipe. No unit reads the configuration or tile_tuser anywhere
+else, because the tail of one tile overlaps the head of the next in every unit from
+decode to stage_write.
+
+In reduce, each channel of level 1 stores the horizontal pair sums of even rows
+(16 columns of 17 bits) and adds them on odd rows. Levels 2 and 3 keep row partial
+sums for 8 and 4 columns over 4 and 8 rows. Level 4 keeps two running sums over 16
+rows, and level 5 one running sum over the tile. A level-k sum is 16 + 2k bits wide,
+so the running sums are 24 and 26 bits.
+
+Each running sum is a single-cycle loop of accumulator, adder and restart/hold select.
+Every beat of a tile adds into the same sums, and the beats arrive back to back, so
+neither interleaving nor retiming can take a register into these loops. The select
+comes straight from flops decoded one stage ahead. The operand is the registered beat
+sum, placed next to the accumulator, so the lane adder tree, which spans the width of
+the block, stays outside the loop. None of the loops has a timing exception, and the
+timing report lists each of them as a register-to-register path.
+
+Level-1 texels appear four a beat on odd rows, and level-2 texels two a beat on every
+fourth row. Encoding uses four dedicated lanes for level 1, two for level 2, and one
+shared lane for levels 3 to 11 behind a queue of at least four entries. On the last
+beat of a tile the level-3, level-4 and level-5 texels and a cross-tile texel can
+arrive together, so the queue takes several writes a cycle and never stalls reduce.
+The dedicated lanes are no slower than the shared lane, so a tile's level-1 and
+level-2 texels always reach stage_write before its end-of-tile marker.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 8 36
+
+   * - Instance
+     - Macro
+     - Size
+     - Count
+     - Use
+   * - u_psum_b{0,1}_s{0,1,2}
+     - fakeram_256x64
+     - 16.72 x 42.0 um
+     - 6
+     - partial sums of levels 6 to 11
+   * - u_stage_{0,1}
+     - fakeram7_64x256
+     - 33.25 x 46.8 um
+     - 2
+     - staging ping-pong, one tile each
+
+A partial-sum word holds four channels of 38 bits (152 bits) across slices s0 to s2,
+which use 64, 64 and 24 bits. The bank is target bit 2, and the address within a bank
+is {target[1:0], entry}. Each target owns 64 entries, of which 63 are used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Entries
+     - Entry of tile column x
+   * - 6
+     - 0 to 31
+     - x >> 1
+   * - 7
+     - 32 to 47
+     - 32 + (x >> 2)
+   * - 8
+     - 48 to 55
+     - 48 + (x >> 3)
+   * - 9
+     - 56 to 59
+     - 56 + (x >> 4)
+   * - 10
+     - 60, 61
+     - 60 + (x >> 5)
+   * - 11
+     - 62
+     - 62
+
+The tile at the top left of a level-6 block writes its level-5 sum without reading,
+and a completed block of level k-1 that lies at the top left of its level-k block does
+the same. Stale entries therefore never need clearing. The cascade of read-add-write
+steps runs for every error-free tile, whatever its target's enable and last level,
+which only mask emission. Skipping it for a disabled target would leave stale sums
+that later tiles add to.
+
+A staging word is one output beat, laid out as *RIME-MIPGEN interface* (section Mip
+stream) gives it. stage_write keeps one assembly context and one write queue of at
+least four words for each staging SRAM, so both SRAMs can take a word in the same
+cycle. Words that finish together (a level-1 and a level-2 word on every fourth row,
+and a level-3 word on rows 7 and 23) wait in the queue, because each SRAM takes one
+write a cycle. A staging SRAM is drained once the tile's end-of-tile marker has passed
+and its write queue is empty, at one beat a cycle, over the words that the tile record
+lists as complete and enabled. stage_write and drain never use one SRAM in the same
+cycle.
+
+Every SRAM sits behind a wrapper (mipgen_sram_psum, mipgen_sram_stage) with its own
+simulation model, because fakeram7_64x256 ships no model and the kit's model of
+fakeram_256x64 ORs writes into the array. Both macros have a typical Liberty view only.
+Their timing figures below are estimates and carry a 10% derate.
+
+
+Cascade and ping-pong budget
+----------------------------
+
+A tile's staging SRAM is needed again two tiles later. At L = 8 with the input
+unthrottled, tile N's beats occupy cycles 0 to 127, and tile N + 2 needs the same SRAM
+at cycle 256. The tail of tile N (from its last beat to its last staging write) plus
+its drain must therefore fit in the 128 cycles between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycles
+     - Ends by cycle
+   * - last beat of tile N
+     -
+     - 127
+   * - tail, up to the last staging write
+     - 70 at most
+     - 197
+   * - drain, up to 53 beats
+     - 53 at most
+     - 250
+   * - end marker to drain start, read latency, release and admission
+     - 5 left
+     - 255
+   * - first beat of tile N + 2
+     -
+     - 256
+
+The tail holds the pipeline from the port to the level-5 sum, up to six cascade
+steps (levels 6 to 11), the shared encode lane and the staging write. Allowing about
+22 cycles for the pipeline before and after the cascade (estimate, until the stage
+counts are frozen), the six steps share 48 cycles, so one read-add-write step must take
+8 cycles or fewer. A plain step of 12 to 13 cycles would give a tail of more than 78
+cycles and stall the input at the tile that completes level 11.
+
+The next tile of the same target reads the partial sums at least 128 cycles after this
+tile's last beat, while this tile's cascade ends within 70 cycles. Two cascades
+therefore never overlap, and the partial-sum SRAMs serve one cascade at a time.
+
+
+SRAM timing
+-----------
+
+.. list-table:: Macro timing at every corner (estimate, typical view with 10% derate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - clock to rd_out
+     - 218 ps, 240 ps with derate
+   * - setup of every input
+     - 50 ps
+   * - hold of every input
+     - 50 ps
+   * - signal inputs, six fakeram_256x64
+     - 6 x 74 = 444
+   * - signal inputs, two fakeram7_64x256
+     - 2 x 264 = 528
+
+The 50 ps hold applies at every corner. If the SRAM clock pins sat on the same tree
+level as the registers that drive them, each of the 972 inputs would need about 58 ps
+(hold plus 8 ps uncertainty) less the driving flop's clock-to-output of extra delay at
+the fast corner, which is several hold buffers an input. The SRAM clock pins are
+instead taken from an earlier tap of the clock tree, about 50 ps ahead of the registers
+that drive them. The hold check then needs only the 8 ps of uncertainty, which the
+flop's own clock-to-output covers. The offset is smallest at the fast corner, so the tap
+is chosen there.
+
+The offset is paid on the write side. A path into an SRAM has about 889 - 27 - 50 - 50 =
+762 ps for the driving flop, the wire and any logic, and the registers that drive
+SRAM inputs are placed beside the macro pins. A path out of an SRAM gains the offset and
+has about 889 - 27 + 50 - 240 = 672 ps, less the capturing flop's setup. At the slow
+corner the offset grows with the tree's own delay, and the write side loses the same
+amount.
+
+
+Configuration and status
+========================
+
+The register map, the commit handshake and its outcomes are given in *RIME-MIPGEN
+interface* (sections Registers and Configuration commit). The implementation is as
+follows.
+
+A commit is a four-phase handshake. req is synchronized into clk_core, and the core
+captures all target registers when it sees req rise. It confirms the capture only if
+req is still high three cycles later, because an APB reset drops req and the registers
+on the same pclk edge, and three cycles cover the two-flop synchronizer and the edge
+uncertainty. The target registers do not change while req is high. A confirmed capture
+becomes the active set for tiles admitted afterwards, sets the configured flag, and
+raises ack, which is synchronized back.
+
+The automatic commit request is a core flop that is 0 while the core is in reset,
+rises in the first cycle after release and clears when a commit is confirmed. It
+crosses to pclk as a level. Because it is 0 in reset, a core held in reset opens no
+commit, and software can program the target registers during bring-up. tile_tready
+stays low until the configured flag is set.
+
+Status holds sticky error bits, tile and beat counters, and commit and reset state.
+The counters cross to pclk in Gray code. A pclk edge may sample a Gray bus at any
+time, and it reads a valid value as long as at most one bit is in flight, so the
+crossing's delay spread is bounded to one clk_core period. Each error class reaches
+pclk as a level that is held high for 16 clk_core cycles, so pclk sees every rise.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16
+
+   * - Mode
+     - clk_core
+     - pclk
+     - scan_en
+     - scan_mode
+   * - func
+     - 889 ps
+     - 5 ns
+     - 0
+     - 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+Setup uncertainty is 27 ps on clk_core and 150 ps on pclk, hold uncertainty is 8 ps on
+both, and on-chip variation is 5% early and late on cells and nets. The two clocks are
+asynchronous. Every crossing is a two-flop synchronizer (mipgen_sync) or data held
+under a synchronized qualifier, and is bounded by ``set_max_delay
+-ignore_clock_latency`` of one clk_core period with ``set_false_path -hold``. No
+multicycle or false path lies inside one clock.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - Direction
+     - Kind
+   * - commit req
+     - pclk to clk_core
+     - two-flop synchronizer
+   * - target registers
+     - pclk to clk_core
+     - held while req is high, captured on the synchronized rise
+   * - ack
+     - clk_core to pclk
+     - two-flop synchronizer
+   * - automatic commit request, configured, core in reset
+     - clk_core to pclk
+     - two-flop synchronizer each
+   * - error levels, 3 bits
+     - clk_core to pclk
+     - two-flop synchronizer, level held 16 cycles
+   * - tile and beat counters, 32 bits each
+     - clk_core to pclk
+     - Gray code, two-flop synchronizer
+
+Each domain resets as follows. The port reset is asynchronous and goes through a reset
+synchronizer (mipgen_reset_sync, asynchronous assertion, synchronous release), which
+scan_mode bypasses. Its output rst_sync_n passes through two more flops to rst_n, and
+every synchronous reset in the domain uses rst_n. Sampling rst_sync_n directly would
+let flops of one domain see an asynchronous assertion on different edges, so an APB
+reset could clear the target registers one pclk edge before req and the core could
+confirm a capture of cleared registers. The ports are gated by both rst_sync_n and
+rst_n, so they close at once on assertion and open only after the logic behind them
+has left reset.
+
+Every flop other than those of the synchronizers resets synchronously, because ASAP7
+has no scan flop with an asynchronous reset. Clock gates are the ICG cell behind
+mipgen_clock_gate, with the test enable on scan_en. They gate every register group of
+16 bits or more that has one enable. A group with a synchronous reset ORs the inverse
+of rst_n into its enable, so the reset reaches gated flops.
+
+Scan replaces every flop except the four reset-synchronizer flops. The chains are
+stitched by placement, 16 on clk_core and one on pclk, and never cross domains, so no
+lockup latch is needed. The SDFH cell has only QN, so the chains invert at every flop.
+
+
+Floorplan
+=========
+
+The outline is a rectangle of 1.6:1, sized for 54% utilization. Utilization is the
+standard-cell area of the scan netlist plus the macro area, over the core area.
+
+.. list-table:: Outline (estimate, replaced by the measured cell area at RTL freeze)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - standard cells, about 50,000 (estimate)
+     - about 7,000 um2
+   * - macros, 6 x 702.2 + 2 x 1,556.1
+     - 7,326 um2
+   * - core area, (7,000 + 7,326) / 0.54
+     - 26,530 um2
+   * - core width and height at 1.6:1
+     - 206.0 x 128.8 um
+   * - macro share of the core
+     - 27.6%
+   * - cell density in the area outside the macros
+     - 36.5%
+
+Data flows from west to east. tile_in, unpack and decode fill the west third, with the
+lanes ordered along the edge as tile_tdata is. lane_sum and reduce sit in the middle,
+with the running-sum accumulators at the centre of the lanes. normalize, encode and
+stage_write follow toward the east. The two staging SRAMs are stacked against the
+east edge with their pins facing west, and drain and mip_out sit just west of them.
+The six partial-sum SRAMs form one row against the north edge as three mirrored
+pairs. Bank 0 and bank 1 of a slice face each other across a channel of at least
+14 um that holds that slice's registers, and crosstile lies below the row. apb_regs,
+the synchronizers and all south pins sit near the middle of the south edge.
+
+::
+
+   +------------------------------------------------------------+
+   | [psum s0 pair]   [psum s1 pair]   [psum s2 pair]  | stage 0 |
+   |        crosstile                                  |         |
+   | tile_in   lane_sum, reduce   normalize, encode    |---------|
+   | unpack                       stage_write   drain  | stage 1 |
+   | decode                                    mip_out |         |
+   |                     apb_regs, sync                |         |
+   +------------------------------------------------------------+
+    west: tile_*          south: apb_*, clocks, scan      east: mip_*
+
+Every macro has a 2 um halo. The channel in a pair is at least 14 um because narrower
+rows beside a macro get no tap cells. The staging column needs
+2 x (46.8 + 2 x 2) = 101.6 um of height, and the partial-sum row with its halos 46 um,
+so the two do not fit above each other in a 128.8 um core and must sit side by side.
+The core width must then hold both.
+
+.. list-table:: Minimum core width
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Width
+   * - one pair, 2 x 16.72 + 14 + 2 x 2
+     - 51.44 um
+   * - three pairs
+     - 154.32 um
+   * - staging column, 33.25 + 2 x 2
+     - 37.25 um
+   * - total
+     - 191.57 um, so 192 um
+
+The estimated outline of 206.0 um leaves 14 um. If the measured outline comes out
+narrower than 192 um, the macros are rearranged and the utilization is kept. Each
+macro's signal pins are M4 shapes at a 0.048 um pitch, and M4 wires may only run on
+tracks (y = 0.012 + 0.048j), so each macro's y is snapped to put its pin centres on
+M4 tracks. That is a y that is a multiple of 0.048 um in R0 or MY, and 0.024 um off
+that in MX or R180. The floorplan, macro and pin placement are scripts that find
+objects by query.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 14 30 8 12 12 12 12
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span
+     - Pitch
+     - Tracks a pin
+   * - west
+     - tile_*
+     - 276
+     - M6
+     - 128.8 um
+     - 0.467 um
+     - 7.3
+   * - east
+     - mip_*
+     - 318
+     - M6
+     - 93.6 um
+     - 0.294 um
+     - 4.6
+   * - south
+     - clocks, resets, apb_*, scan_*
+     - 121
+     - M5
+     - 46.5 um
+     - 0.384 um
+     - 8
+   * - north
+     - none
+     - 0
+     -
+     -
+     -
+     -
+
+The east pins run on M6 along the staging column, over the SRAMs, which block only M1
+to M4. At one pin every other track they would need 40.7 um, well within the column's
+93.6 um. The south pins are grouped around the middle of the edge next to apb_regs,
+and at eight M5 tracks a pin they take 46.5 um of the 206 um edge. In all there are
+715 signal pins.
+
+The 256-bit datapath runs west to east on the horizontal layers, and the 152-bit
+partial-sum paths run north into the macro row on M5 and M7. The core height of
+128.8 um gives 2,012 M6 tracks, and its width gives 3,219 M7 tracks, of which two
+thirds (2,146) are the block's own.
+
+
+Power grid and layers
+=====================
+
+Signals use M1 to M7, and power uses M8 and M9 above the M1 and M2 followpins. No power
+strap lies on M3 to M7. M9 straps (vertical) and M8 straps (horizontal) form a mesh,
+and the M9 straps are the block's supply pins. Via stacks from M9 reach the M2
+followpins and the M4 supply pins of the SRAMs.
+
+M7 tracks lie at x = 0.016 + 0.064n um from the block's left edge. Every track with n
+divisible by 3 is reserved for the shader-to-L2 buses that the top routes over the
+block, a period of 0.192 um. On M7 only shapes of the minimum width (0.032 um)
+centred on free tracks may appear, and this includes the pads of the power via
+stacks. No block shape may come closer than 0.048 um to a reserved centre line. The
+width rule matters as much as the distance, because M7 needs 0.032 um of spacing to a
+narrow shape but 0.072 um to a wide one. A power via pad whose centre sits on a free
+track but which is wider than 0.032 um counts as a wide shape, so it needs 0.072 um to
+a top wire on the neighbouring reserved track and cannot have it. The router is kept
+off the reserved tracks by blockages exactly one minimum wire (0.032 um) wide on each
+reserved centre line. A blockage as wide as the 0.048 um keep-out on either side would
+leave no legal spacing to the neighbouring
+tracks and take all of M7. The top places the block at an x that is a multiple of
+0.192 um. A project script checks the final DEF for the width and the distance of
+every M7 shape.
+
+The static drop limit is 2% of the supply on each rail. The drop is analysed at the
+typical corner, where the supply is 0.7 V, so each rail may lose 14 mV.
+
+.. list-table:: Static IR budget (estimate, via resistances from the flow's RC table)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - six fakeram_256x64 at 3 mW
+     - 18 mW, 4.3 mA each
+   * - two fakeram7_64x256 at 4 mW
+     - 8 mW, 5.7 mA each
+   * - macro current per rail
+     - 37.1 mA
+   * - standard cells
+     - to be measured from the workload run
+   * - one single-cut stack, M9 to M4 (V4 to V8)
+     - 46.3 ohm
+   * - stacks per rail for a staging SRAM at 7 mV
+     - 38 or more
+   * - stacks per rail for a partial-sum SRAM at 7 mV
+     - 29 or more
+
+The macros draw through their own M4 supply pins, so the via stacks above them carry
+their whole current. Half of the 14 mV is given to those stacks, which leaves 7 mV for
+the mesh and the followpins. A staging SRAM then needs its stacks in parallel to stay
+below 7 mV / 5.7 mA = 1.23 ohm, which is 38 single-cut stacks a rail. Its M4 supply
+pins are 62 rails of each net across its height, so a few M9 straps over the macro
+give room for that many.
+
+
+Clock tree
+==========
+
+clk_core enters at the middle of the south edge, and its tree is balanced over the
+whole die, because the port registers on the west and east edges must lie within
+5% of the period or 30 ps of the mean arrival. The tree is built to the tighter 30 ps.
+The SRAM clock pins come from the earlier tap described under SRAM timing. pclk has
+its own small tree at the south.
+
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Budget
+   * - cells
+     - about 50,000 placed (estimate). The limit of 100,000 is a ceiling of twice
+       the estimate, because synthesis settings alone move the count by half.
+   * - SLVT share
+     - at most 35% of cells, LVT unrestricted
+   * - setup at SS
+     - 889 ps less 27 ps uncertainty, with 5% OCV on cells and nets
+   * - tile_* ports
+     - 400 ps outside, minimum 0, driver BUFx4_ASAP7_75t_L, load 4 fF
+   * - mip_* ports
+     - 445 ps outside, minimum 0, load 10 fF
+   * - apb_* ports
+     - 2.5 ns outside at 5 ns
+   * - scan_* ports, and every port in shift
+     - half the period of the port's clock
+   * - IR drop
+     - 2% of the supply on each rail
+   * - throughput
+     - 128 cycles a tile at L = 8, unthrottled
+
+Port delays count from the mean clock arrival at the registers. The share left inside
+the block is as follows.
+
+.. list-table:: Inside share of the port budgets
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Inside
+     - Covers
+   * - tile_* inputs
+     - 462 ps
+     - 889 - 400 - 27, port to slice flop, less its setup and 5% OCV
+   * - tile_tready
+     - 462 ps
+     - flop, reset gating and wire to the pin
+   * - mip_*
+     - 417 ps
+     - 889 - 445 - 27, including about 37 um of M6 over the staging SRAMs
+   * - apb_*
+     - 2,350 ps
+     - 5,000 - 2,500 - 150
+   * - scan_in, scan_out in shift
+     - 4,973 ps
+     - 10,000 - 5,000 - 27 on clk_core (4,850 ps on pclk)
+
+For hold, the inputs have a minimum delay of 0, so every input path must exceed the
+8 ps uncertainty plus its register's offset from the mean arrival (at most 30 ps).
+
+
+Verification
+============
+
+The reference model and this specification come before the RTL. The self-checking
+testbench is written from *RIME-MIPGEN interface* by someone other than the RTL's
+author, and runs in at most twelve runs under 40 seconds in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Content
+   * - +test=workload
+     - interleaved targets in all three formats with tile_tvalid and mip_tready
+       held high, throughput figure and activity for power
+   * - +test=full_surface
+     - a 2048 x 2048 surface to level 11
+   * - +test=nonsquare
+     - non-square surfaces
+   * - +test=formats
+     - the format changing on every tile
+   * - +test=stalls
+     - random gaps on tile_tvalid and random low mip_tready
+   * - +test=core_reset
+     - core reset alone in mid-traffic and during a cascade, short resets, bring-up
+       with the core held in reset, an access in the first cycle after release
+   * - +test=apb_reset
+     - APB reset alone in mid-traffic and at several points of a commit, an access
+       in the first cycle after release
+   * - +test=commits
+     - commits under traffic that change enables and last levels, writes during an
+       open commit
+   * - +test=errors
+     - every error class in mid-traffic, then recovery at the next surface
+   * - +test=encode_ties
+     - encode ties in every format, including the RGB10A2 case of codes 48 and 49
+
+Sign-off is ``signoff run signoff/mipgen.toml``. Project scripts cover what it does
+not: a scan shift simulation through every chain, a four-state simulation with no
+unknown control output after reset, the M7 reservation in the final DEF, utilization,
+skew and insertion delay, the SLVT share, and the floorplan and scan targets.
