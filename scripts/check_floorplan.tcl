@@ -1,0 +1,462 @@
+# floorplan and scan targets of the placed block
+# usage: CHECK_DEF=placed.def CHECK_NETLIST=mipgen.v openroad -exit -no_init scripts/check_floorplan.tcl
+set root [file normalize [file join [file dirname [info script]] ..]]
+set failures 0
+set checks 0
+
+proc fail { message } {
+  global failures
+  incr failures
+  puts "FAIL $message"
+}
+
+proc pass { message } {
+  global checks
+  incr checks
+  puts "ok   $message"
+}
+
+proc expect { condition message } {
+  if { [uplevel 1 [list expr $condition]] } {
+    pass $message
+  } else {
+    fail $message
+  }
+}
+
+# flow settings
+set settings {}
+set config [open [file join $root flow config.mk]]
+foreach line [split [read $config] "\n"] {
+  if { [regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
+    dict set settings $name $value
+  }
+}
+close $config
+proc setting { name } {
+  global settings
+  if { ![dict exists $settings $name] } {
+    fail "flow/config.mk sets no $name"
+    return ""
+  }
+  return [dict get $settings $name]
+}
+
+foreach name {CHECK_DEF CHECK_NETLIST} {
+  if { ![info exists ::env($name)] || ![file readable $::env($name)] } {
+    puts "FAIL $name is not set to a readable file"
+    exit 1
+  }
+}
+
+# libraries and layout
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt [setting ASAP7_USE_VT] {
+  read_lef $lef_dir/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
+}
+set psum_name [setting MIPGEN_PSUM_MACRO]
+set stage_name [setting MIPGEN_STAGE_MACRO]
+read_lef $lef_dir/$psum_name.lef
+read_lef $lef_dir/$stage_name.lef
+read_def $::env(CHECK_DEF)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set grid [$tech getManufacturingGrid]
+proc um { value } {
+  global dbu
+  expr { double($value) / $dbu }
+}
+proc area_of { master } {
+  global dbu
+  expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }
+}
+
+# routing layers
+expect {[setting MIN_ROUTING_LAYER] in {M1 M2}} "lowest signal layer [setting MIN_ROUTING_LAYER]"
+expect {[setting MAX_ROUTING_LAYER] eq "M7"} "highest signal layer [setting MAX_ROUTING_LAYER]"
+expect {[setting MIN_CLK_ROUTING_LAYER] in {M1 M2 M3 M4 M5 M6 M7}} "clock layers from [setting MIN_CLK_ROUTING_LAYER]"
+
+# outline
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+expect {abs($core_width / $core_height - [setting MIPGEN_ASPECT]) < 0.01} \
+  [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height [expr { $core_width / $core_height }]]
+expect {$core_width >= [setting MIPGEN_MIN_CORE_WIDTH]} [format "core width %.2f um" $core_width]
+
+# utilization by the plan: the netlist's cells with every plain flop as its scan
+# replacement, plus the macros, over the core
+set netlist [open $::env(CHECK_NETLIST)]
+set cell_area 0.0
+set macro_area 0.0
+set unknown {}
+foreach line [split [read $netlist] "\n"] {
+  if { ![regexp {^\s*(\w+)\s+(\\\S+|\w+)\s*\(} $line -> master_name instance] } {
+    continue
+  }
+  if { $master_name in {module input output wire inout assign} } {
+    continue
+  }
+  regsub {^DFFHQN(x[123]_ASAP7_75t_\w+)$} $master_name {SDFH\1} master_name
+  set master [$db findMaster $master_name]
+  if { $master eq "NULL" } {
+    dict incr unknown $master_name
+    continue
+  }
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + [area_of $master] }]
+  } else {
+    set cell_area [expr { $cell_area + [area_of $master] }]
+  }
+}
+close $netlist
+expect {[dict size $unknown] == 0} "netlist cells all known to the LEFs [dict keys $unknown]"
+set utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
+expect {abs($utilization - [setting MIPGEN_UTILIZATION]) <= 0.005} \
+  [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2)" [expr { 100 * $utilization }] $cell_area $macro_area]
+
+# macros
+set psum {}
+set stage {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master eq $psum_name && [regexp {u_psum_b([01])_s([012])} [$inst getName] -> bank slice] } {
+    dict set psum $slice $bank $inst
+  } elseif { $master eq $stage_name && [regexp {u_stage_([01])} [$inst getName] -> index] } {
+    dict set stage $index $inst
+  } elseif { [[$inst getMaster] isBlock] } {
+    fail "unexpected macro [$inst getName] ($master)"
+  }
+}
+set psum_count [llength [concat {*}[dict values $psum]]]
+expect {$psum_count == 12 && [dict size $stage] == 2} "six partial-sum and two staging memories found"
+if { $psum_count != 12 || [dict size $stage] != 2 } {
+  puts "FAILED $failures of [expr { $checks + $failures }] checks"
+  exit 1
+}
+
+# signal pins on M4 tracks: the centre of every M4 signal pin, as placed
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr { [lindex $m4_tracks 1] - $m4_origin }]
+proc off_track { inst } {
+  global m4_origin m4_pitch
+  set box [$inst getBBox]
+  set master [$inst getMaster]
+  set mirrored_y [expr { [$inst getOrient] in {MX R180} }]
+  set bad 0
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set centre [expr { ([$shape yMin] + [$shape yMax]) / 2 }]
+        set y [expr { $mirrored_y ? [$box yMax] - $centre : [$box yMin] + $centre }]
+        if { ($y - $m4_origin) % $m4_pitch != 0 } {
+          incr bad
+        }
+      }
+    }
+  }
+  return $bad
+}
+
+set halo [expr { round(2.0 * $dbu) }]
+set macros [concat {*}[dict values $stage]]
+foreach slice [dict keys $psum] {
+  lappend macros {*}[dict values [dict get $psum $slice]]
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  expect {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name fixed ([$inst getPlacementStatus])"
+  expect {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0} "$name on the manufacturing grid"
+  expect {[off_track $inst] == 0} "$name signal pins on M4 tracks"
+  expect {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} \
+    "$name inside the core"
+}
+
+# staging memories: pins west (R0), flush with the east edge, one above the other
+set stage_0 [[dict get $stage 0] getBBox]
+set stage_1 [[dict get $stage 1] getBBox]
+foreach index {0 1} {
+  set inst [dict get $stage $index]
+  expect {[$inst getOrient] eq "R0"} "[$inst getName] faces west"
+  expect {[[$inst getBBox] xMax] == [$core xMax]} "[$inst getName] against the east edge"
+}
+expect {[$stage_0 xMin] == [$stage_1 xMin] && [$stage_1 yMin] - [$stage_0 yMax] >= 2 * $halo} \
+  "staging memories stacked with [um [expr { [$stage_1 yMin] - [$stage_0 yMax] }]] um between"
+
+# partial-sum row: north edge, mirrored pairs facing across a channel
+set channel_min 14.0
+set row_y {}
+foreach slice {0 1 2} {
+  set bank_0 [dict get $psum $slice 0]
+  set bank_1 [dict get $psum $slice 1]
+  set box_0 [$bank_0 getBBox]
+  set box_1 [$bank_1 getBBox]
+  lappend row_y [$box_0 yMin] [$box_1 yMin]
+  foreach box [list $box_0 $box_1] {
+    expect {[$box yMax] == [$core yMax] || [$core yMax] - [$box yMax] < [expr { round(0.048 * $dbu) }]} \
+      "slice $slice bank against the north edge"
+  }
+  set facing [expr { ([$bank_0 getOrient] eq "MY" && [$bank_1 getOrient] eq "R0" && [$box_0 xMax] <= [$box_1 xMin]) ||
+                     ([$bank_0 getOrient] eq "R0" && [$bank_1 getOrient] eq "MY" && [$box_1 xMax] <= [$box_0 xMin]) }]
+  expect {$facing} "slice $slice banks face each other ([$bank_0 getOrient], [$bank_1 getOrient])"
+  set channel [um [expr { max([$box_1 xMin] - [$box_0 xMax], [$box_0 xMin] - [$box_1 xMax]) }]]
+  expect {$channel >= $channel_min} [format "slice %d channel %.2f um" $slice $channel]
+}
+expect {[llength [lsort -unique $row_y]] == 1} "partial-sum memories in one row"
+
+# halos: no standard cell within 2 um of a macro
+set intruders {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$inst getPlacementStatus] eq "NONE" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if { [$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+         [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo } {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+expect {[llength $intruders] == 0} "no cell within the 2 um macro halos [lrange $intruders 0 4]"
+
+# pins
+proc pin_box { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if { $bterm eq "NULL" } {
+    return {}
+  }
+  set bpin [lindex [$bterm getBPins] 0]
+  if { $bpin eq "" } {
+    return {}
+  }
+  set box [lindex [$bpin getBoxes] 0]
+  list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set wrong {}
+set stage_top [$stage_1 yMax]
+set centre [expr { ([$die xMin] + [$die xMax]) / 2 }]
+set previous -1
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set pin [pin_box $name]
+  if { $pin eq "" } {
+    lappend wrong "$name unplaced"
+    continue
+  }
+  lassign $pin layer x1 y1 x2 y2
+  if { [string match tile_* $name] } {
+    if { $x1 != [$die xMin] } { lappend wrong "$name not west" }
+  } elseif { [string match mip_* $name] } {
+    if { $x2 != [$die xMax] || $layer ne "M6" || $y1 < [$stage_0 yMin] || $y2 > $stage_top } {
+      lappend wrong "$name not east on M6 over the staging memories"
+    }
+  } else {
+    if { $y1 != [$die yMin] || abs(($x1 + $x2) / 2 - $centre) > [$die dx] / 4 } {
+      lappend wrong "$name not south near the middle"
+    }
+  }
+}
+for { set i 0 } { $i < 256 } { incr i } {
+  set pin [pin_box "tile_tdata\[$i\]"]
+  if { $pin ne "" } {
+    set y [lindex $pin 2]
+    if { $y <= $previous } {
+      lappend wrong "tile_tdata\[$i\] out of bit order"
+    }
+    set previous $y
+  }
+}
+expect {[llength $wrong] == 0} "pin sides [lrange $wrong 0 5]"
+set clock [pin_box clk_core]
+expect {abs(([lindex $clock 1] + [lindex $clock 3]) / 2 - $centre) <= round(0.5 * $dbu)} "clk_core at the south centre"
+
+# M7 reservation: a blockage one minimum wire wide on every reserved track, no other
+set m7 [$tech findLayer M7]
+set reserved {}
+set stray 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [$box getTechLayer] ne $m7 } {
+    continue
+  }
+  set width [$box getDX]
+  set centre_x [expr { ([$box xMin] + [$box xMax]) / 2 - [$die xMin] }]
+  if { $width != [$m7 getWidth] || ($centre_x - 16) % 192 != 0 || [$box yMin] > [$die yMin] || [$box yMax] < [$die yMax] } {
+    incr stray
+  } else {
+    dict set reserved $centre_x 1
+  }
+}
+set missing 0
+for { set x 16 } { $x + 16 <= [$die dx] } { incr x 192 } {
+  if { ![dict exists $reserved $x] } {
+    incr missing
+  }
+}
+expect {$missing == 0 && $stray == 0} "M7 blockages on [dict size $reserved] reserved tracks, $missing missing, $stray other"
+
+# scan: follow every chain from its scan_in port
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc root_port { net } {
+  for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^ICG} $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+proc source_flop { net } {
+  for { set depth 0 } { $depth < 8 && $net ne "NULL" } { incr depth } {
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+
+# the next scan input on a net, or the scan_out port, through buffers added by repair
+proc reach { net } {
+  set queue [list $net]
+  set port_net NULL
+  for { set depth 0 } { $depth < 64 && [llength $queue] > 0 } { incr depth } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      if { [string match scan_out* [$bterm getName]] } {
+        set port_net $net
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [[$iterm getMTerm] getName] eq "SI" } {
+        return [list $inst NULL]
+      }
+      if { [regexp {^(BUF|HB)} $master] } {
+        set out [[$inst findITerm Y] getNet]
+        if { $out ne "NULL" } {
+          lappend queue $out
+        }
+      }
+    }
+  }
+  return [list NULL $port_net]
+}
+
+set scan_flops {}
+set plain {}
+set async {}
+set se_wrong 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [regexp {^SDFH} $master] } {
+    dict set scan_flops [$inst getName] [root_port [[$inst findITerm CLK] getNet]]
+    set se [[$inst findITerm SE] getNet]
+    if { $se eq "NULL" || [root_port $se] ne "scan_en" } {
+      incr se_wrong
+    }
+  } elseif { [regexp {^DFFASRHQN} $master] } {
+    lappend async [$inst getName]
+  } elseif { [regexp {^(DFF|DHL|DLL|SDFL)} $master] } {
+    lappend plain [$inst getName]
+  }
+}
+expect {[llength $plain] == 0} "every other register is a scan flop [lrange $plain 0 4]"
+expect {[llength $async] == 4} "four reset synchronizer flops left out of scan"
+expect {$se_wrong == 0} "scan_en reaches every SE pin through buffers ($se_wrong not)"
+
+set expected [setting MIPGEN_CORE_CHAINS]
+set visited {}
+for { set i 0 } { $i <= $expected } { incr i } {
+  set domain [expr { $i < $expected ? "clk_core" : "pclk" }]
+  set net [[$block findBTerm "scan_in\[$i\]"] getNet]
+  set length 0
+  set domains {}
+  set last NULL
+  while { $net ne "NULL" } {
+    lassign [reach $net] next net_out
+    if { $next eq "NULL" || [dict exists $visited [$next getName]] } {
+      set net $net_out
+      break
+    }
+    dict set visited [$next getName] 1
+    dict set domains [dict get $scan_flops [$next getName]] 1
+    set last $next
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  set ends 0
+  if { $net ne "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] eq "scan_out\[$i\]" } {
+        set ends 1
+      }
+    }
+  }
+  set synchronizer 0
+  if { $last ne "NULL" } {
+    set source [source_flop [[$last findITerm D] getNet]]
+    if { $source ne "NULL" && [dict exists $scan_flops [$source getName]] &&
+         [dict get $scan_flops [$source getName]] ne $domain } {
+      set synchronizer 1
+    }
+  }
+  expect {$length > 0 && $ends && [dict keys $domains] eq $domain && !$synchronizer} \
+    "chain $i: $length flops on [dict keys $domains], reaches scan_out\[$i\]: $ends, ends on a first stage: $synchronizer"
+}
+expect {[dict size $visited] == [dict size $scan_flops]} \
+  "[dict size $visited] of [dict size $scan_flops] scan flops on a chain"
+
+puts "[expr { $failures ? "FAILED" : "PASSED" }]: $failures of [expr { $checks + $failures }] checks failed"
+exit [expr { $failures ? 1 : 0 }]
