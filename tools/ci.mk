@@ -1,0 +1,33 @@
+# continuous integration steps that call the tools directly; scripts/ci.sh runs them in order
+
+CI_DIR := build/ci
+FLOW_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+FLOW_PLACED_V := $(FLOW_RESULTS)/3_place.v
+
+.PHONY: ci-function ci-placed ci-eqcheck ci-early ci-floorplan ci-placed-checks
+
+# testbench, mutants and the lock, on the RTL alone
+ci-function:
+	signoff run signoff/mipgen.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/function
+
+# the placed layout as DEF and its netlist with scan stitched, for the checks below
+ci-placed: flow-place
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(FLOW_RESULTS)/3_place.odb $(FLOW_PLACED_DEF) $(FLOW_PLACED_V) \
+		> $(FLOW_WORK)/write_placed.tcl
+	$(FLOW_PNR) -exit $(FLOW_WORK)/write_placed.tcl > $(FLOW_WORK)/write_placed.log 2>&1 \
+		|| { tail -n 20 $(FLOW_WORK)/write_placed.log; exit 1; }
+
+# the last netlist of the flow against the RTL, in functional mode
+ci-eqcheck: ci-placed
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FLOW_PLACED_V) EQ_SCAN=1
+
+# constraints and taps in every mode and corner, on the placed layout
+ci-early: ci-placed
+	signoff run signoff/mipgen.toml --early $(FLOW_PLACED_DEF) --out $(CI_DIR)/early
+
+ci-floorplan: ci-placed
+	CHECK_DEF=$(FLOW_PLACED_DEF) CHECK_NETLIST=$(FLOW_NETLIST) \
+		$(FLOW_OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+ci-placed-checks: ci-placed
+	CHECK_DEF=$(FLOW_PLACED_DEF) $(FLOW_OPENROAD) -exit -no_init scripts/check_placed.tcl
