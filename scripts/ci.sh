@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# every check of continuous integration, in order; the last line counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+run() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    tail -n 3 "build/ci/$name.log"
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    tail -n 40 "build/ci/$name.log"
+    echo "ci: $name FAILED"
+  fi
+}
+
+run tables make --no-print-directory check-tables
+run function make --no-print-directory ci-function
+run synthesis make --no-print-directory synth
+run placement make --no-print-directory ci-placed
+run placed make --no-print-directory ci-placed-checks
+run floorplan make --no-print-directory ci-floorplan
+run early make --no-print-directory ci-early
+run equivalence make --no-print-directory ci-eqcheck
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
