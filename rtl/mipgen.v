@@ -1,4 +1,7 @@
-module mipgen (
+module mipgen #(
+  // filter lanes, 4 or 8
+  parameter LANES = 8
+) (
   input  wire           clk_core,
   input  wire           rst_core_n,
   input  wire           pclk,
@@ -76,15 +79,16 @@ module mipgen (
   wire                  beat_first;
   wire                  beat_last;
   wire [1:0]            beat_format;
-  wire [255:0]          beat_data;
+  wire [LANES*32-1:0]   beat_data;
 
   // linear texels
   wire                  lin_valid;
+  wire                  lin_half;
   wire                  lin_rec;
   wire [6:0]            lin_index;
   wire                  lin_first;
   wire                  lin_last;
-  wire [511:0]          lin_data;
+  wire [LANES*64-1:0]   lin_data;
 
   // lane sums
   wire                  sum_valid;
@@ -225,7 +229,9 @@ module mipgen (
     .error_pulse           (error_pulse)
   );
 
-  mipgen_tile_in u_tile_in (
+  mipgen_tile_in #(
+    .LANES (LANES)
+  ) u_tile_in (
     .clk            (clk_core),
     .rst_sync_n     (core_rst_sync_n),
     .rst_n          (core_rst_n),
@@ -259,7 +265,9 @@ module mipgen (
     .stat_beat      (stat_beat)
   );
 
-  mipgen_unpack u_unpack (
+  mipgen_unpack #(
+    .LANES (LANES)
+  ) u_unpack (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
@@ -271,6 +279,7 @@ module mipgen (
     .beat_format (beat_format),
     .beat_data   (beat_data),
     .lin_valid   (lin_valid),
+    .lin_half    (lin_half),
     .lin_rec     (lin_rec),
     .lin_index   (lin_index),
     .lin_first   (lin_first),
@@ -278,11 +287,14 @@ module mipgen (
     .lin_data    (lin_data)
   );
 
-  mipgen_lane_sum u_lane_sum (
+  mipgen_lane_sum #(
+    .LANES (LANES)
+  ) u_lane_sum (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .lin_valid (lin_valid),
+    .lin_half  (lin_half),
     .lin_rec   (lin_rec),
     .lin_index (lin_index),
     .lin_first (lin_first),
@@ -335,7 +347,9 @@ module mipgen (
     .l5_sum     (l5_sum)
   );
 
-  mipgen_encode u_encode (
+  mipgen_encode #(
+    .LANES (LANES)
+  ) u_encode (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),

@@ -1,40 +1,42 @@
-module mipgen_tile_in (
-  input  wire           clk,
-  input  wire           rst_sync_n,
-  input  wire           rst_n,
-  input  wire           scan_en,
+module mipgen_tile_in #(
+  parameter LANES = 8
+) (
+  input  wire                clk,
+  input  wire                rst_sync_n,
+  input  wire                rst_n,
+  input  wire                scan_en,
 
-  input  wire           tile_tvalid,
-  input  wire           tile_tlast,
-  output wire           tile_tready,
-  input  wire [255:0]   tile_tdata,
-  input  wire [16:0]    tile_tuser,
+  input  wire                tile_tvalid,
+  input  wire                tile_tlast,
+  output wire                tile_tready,
+  input  wire [255:0]        tile_tdata,
+  input  wire [16:0]         tile_tuser,
 
-  input  wire           cfg_configured,
-  input  wire [7:0]     cfg_enable,
-  input  wire [8*4-1:0] cfg_last_level,
+  input  wire                cfg_configured,
+  input  wire [7:0]          cfg_enable,
+  input  wire [8*4-1:0]      cfg_last_level,
 
-  input  wire [1:0]     rec_release,
-  output wire [2*3-1:0] rec_target,
-  output wire [2*6-1:0] rec_x,
-  output wire [2*6-1:0] rec_y,
-  output wire [2*2-1:0] rec_format,
-  output wire [1:0]     rec_enable,
-  output wire [2*4-1:0] rec_last_level,
-  output wire [1:0]     rec_xt_on,
-  output wire [1:0]     rec_error,
+  input  wire [1:0]          rec_release,
+  output wire [2*3-1:0]      rec_target,
+  output wire [2*6-1:0]      rec_x,
+  output wire [2*6-1:0]      rec_y,
+  output wire [2*2-1:0]      rec_format,
+  output wire [1:0]          rec_enable,
+  output wire [2*4-1:0]      rec_last_level,
+  output wire [1:0]          rec_xt_on,
+  output wire [1:0]          rec_error,
 
-  output wire           beat_valid,
-  output wire           beat_rec,
-  output wire [6:0]     beat_index,
-  output wire           beat_first,
-  output wire           beat_last,
-  output wire [1:0]     beat_format,
-  output wire [255:0]   beat_data,
+  output wire                beat_valid,
+  output wire                beat_rec,
+  output wire [6:0]          beat_index,
+  output wire                beat_first,
+  output wire                beat_last,
+  output wire [1:0]          beat_format,
+  output wire [LANES*32-1:0] beat_data,
 
-  output wire [2:0]     error_pulse,
-  output wire           stat_tile,
-  output wire           stat_beat
+  output wire [2:0]          error_pulse,
+  output wire                stat_tile,
+  output wire                stat_beat
 );
 
   localparam SLICE_W = 274;
@@ -57,6 +59,8 @@ module mipgen_tile_in (
   wire               skid_load;
   wire               head_clk;
   wire               skid_clk;
+  wire               rate_ready;
+  wire               ready_hold;
 
   wire [255:0]       head_data;
   wire               head_last;
@@ -119,9 +123,9 @@ module mipgen_tile_in (
   wire [1:0]          record_enable;
 
   reg                beat_valid_q;
-  reg  [267:0]       beat_q;
-  wire [267:0]       beat_d;
-  wire               beat_clk;
+  reg  [LANES*32+11:0] beat_q;
+  wire [LANES*32+11:0] beat_d;
+  wire                 beat_clk;
 
   reg  [2:0]         error_pulse_q;
   reg                stat_tile_q;
@@ -148,7 +152,7 @@ module mipgen_tile_in (
       head_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      ready_q <= cfg_configured & ~skid_valid_d;
+      ready_q <= cfg_configured & ~skid_valid_d & ~ready_hold;
       head_valid_q <= head_valid_d;
       skid_valid_q <= skid_valid_d;
     end
@@ -187,7 +191,7 @@ module mipgen_tile_in (
   // Records are taken strictly in turn, so tiles leave the block in the order they arrived.
   assign start = ~in_tile_q & ~discard_q;
   assign record_free = next_rec_q ? ~busy_q[1] : ~busy_q[0];
-  assign head_ready = ~start | (cfg_configured & record_free);
+  assign head_ready = rate_ready & (~start | (cfg_configured & record_free));
   assign admit = head_take & start;
   assign tile_beat = head_take & ~discard_q;
   assign index = start ? 7'd0 : count_q;
@@ -357,7 +361,7 @@ module mipgen_tile_in (
   assign rec_error = rec_error_q;
 
   // beat to the lanes
-  assign beat_d = {head_data, current_format, end_beat, start, index, current_rec};
+  assign beat_d = {head_data[255:256-LANES*32], current_format, end_beat, start, index, current_rec};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -384,7 +388,49 @@ module mipgen_tile_in (
   assign beat_first = beat_q[8];
   assign beat_last = beat_q[9];
   assign beat_format = beat_q[11:10];
-  assign beat_data = beat_q[267:12];
+
+  // half-rate beats
+  // At four lanes every accepted transfer drops tile_tready for the next cycle, and the head is
+  // never taken two cycles in a row, so each beat has two cycles in unpack. beat_q keeps texels
+  // 4 to 7, and the lane register takes texels 0 to 3 with the beat and texels 4 to 7 in the next
+  // cycle, so the decode tables start at a flop in both.
+  generate
+    if (LANES == 4) begin : g_half_rate
+      reg          take_q;
+      reg  [127:0] texel_q;
+      wire         texel_load;
+      wire         texel_clk;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          take_q <= 1'b0;
+        end else begin
+          take_q <= head_take;
+        end
+      end
+
+      assign rate_ready = ~take_q;
+      assign ready_hold = in_fire;
+      assign texel_load = tile_beat | take_q;
+
+      mipgen_clock_gate u_texel_gate (
+        .clk         (clk),
+        .enable      (texel_load),
+        .test_enable (scan_en),
+        .gclk        (texel_clk)
+      );
+
+      always @(posedge texel_clk) begin
+        texel_q <= take_q ? beat_q[139:12] : head_data[127:0];
+      end
+
+      assign beat_data = texel_q;
+    end else begin : g_full_rate
+      assign rate_ready = 1'b1;
+      assign ready_hold = 1'b0;
+      assign beat_data = beat_q[LANES*32+11:12];
+    end
+  endgenerate
 
   // status pulses
   always @(posedge clk) begin
