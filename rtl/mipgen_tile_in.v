@@ -343,7 +343,7 @@ module mipgen_tile_in #(
           rec_error_q[r] <= 1'b0;
         end else if (record_enable[r]) begin
           rec_error_q[r] <= tile_error | tlast_error;
-        end else if (tlast_error && cur_rec_q == r) begin
+        end else if (tlast_error && current_rec == r) begin
           rec_error_q[r] <= 1'b1;
         end
       end
