@@ -408,7 +408,9 @@ With tile_tvalid and mip_tready held high and the block configured, tile_tready 
 high in every cycle, so a tile takes 128 cycles and the input carries 36 GB/s. At
 L = 8, outside reset and after the first commit, the only cause of a low tile_tready
 is the first beat of a tile that finds both staging memories still in use, which can
-only follow a low mip_tready. The testbench must accept tile_tready low in any cycle.
+only follow a low mip_tready. Because the west slice holds two beats, such a wait can
+show at the port after the first one or two beats of the waiting tile have been
+accepted. The testbench must accept tile_tready low in any cycle.
 
 The throughput figure is measured on a run with tile_tvalid and mip_tready held high.
 tile_cycles is the number of cycles from the run's first accepted beat to its last,
@@ -617,8 +619,10 @@ surface width in tiles. A tile (x,y) is in order in any of these cases:
 * x = 0 and y = last y + 1, and last x + 1 equals the width when the width is known.
   The first such row wrap learns the width as last x + 1.
 
-After a core reset every target accepts only (0,0). Every admitted tile, with or
-without an error, becomes the target's last tile, so one lost tile costs one error.
+After a core reset the first tile of each target must be (0,0), and any other first
+tile is an order error. Every admitted tile, with or without an error, becomes the
+target's last tile, so one lost tile costs one error and the tiles that follow it in
+order are accepted.
 
 A tile with an error of any class is consumed in full, sends no beat and makes no
 update of the cross-tile sums. Its target's cross-tile levels (6 to 11) stay off
