@@ -1,6 +1,6 @@
 module mipgen #(
   // filter lanes, 4 or 8
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   input  wire           clk_core,
   input  wire           rst_core_n,
