@@ -1,0 +1,77 @@
+====
+Runs
+====
+
+Every layout run that decided something, newest last. WNS and TNS are setup at SS in
+the functional mode, hold is the worst hold slack at FF; ps. Area is the standard-cell
+area placed, without macros. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area, um2
+     - record
+   * - synth-l8
+     - 06d3085
+     - synthesis
+     - -103
+     - 
+     - 
+     - 
+     - 
+     - 70,520
+     - 9,733
+     - lanes.rst
+   * - synth-l4
+     - 828c9d4
+     - synthesis
+     - -69
+     - 
+     - 
+     - 
+     - 
+     - 55,198
+     - 8,136
+     - lanes.rst
+   * - place-l8
+     - b47804f
+     - placement
+     - -38
+     - -94
+     - 
+     - 0 (trial)
+     - 
+     - 76,262
+     - 
+     - trial_place_l8.rst
+   * - place-l4-rvt
+     - 828c9d4
+     - placement
+     - -99
+     - -202
+     - 
+     - 
+     - 
+     - 
+     - 
+     - place_l4.rst
+   * - place-l4
+     - 828c9d4
+     - placement
+     - +45
+     - 0
+     - 
+     - 
+     - 
+     - 61,835
+     - 9,737
+     - place_l4.rst
