@@ -16,10 +16,10 @@ covers it.
      - Fix or reason for none
      - Covered by
    * - O1
-     - At L = 8 the first level-1 word of tile N + 1 is ready about 5 cycles after
-       its first beat, while the row-31 words and cross-tile texels of tile N arrive
-       10 to 30 cycles later. With one current tile, words 47 to 52 of tile N land
-       in the wrong SRAM or tile N + 1 overwrites tile N.
+     - The first level-1 word of tile N + 1 is ready while the row-31 words and
+       cross-tile texels of tile N are still arriving (at L = 8 about 5 cycles after
+       its first beat, against 10 to 30 cycles). With one current tile, words 47 to
+       52 of tile N land in the wrong SRAM or tile N + 1 overwrites tile N.
      - serious
      - A tile record per staging SRAM, written at admission, whose index travels with
        every beat, sum and texel. One assembly context per SRAM.
@@ -29,8 +29,8 @@ covers it.
        together (and a level-3 word on rows 7 and 23) for one single-port SRAM.
      - serious
      - A write queue of at least four words per staging SRAM, one write a cycle.
-     - +test=workload (all 53 beats of every tile compared), assertion against
-       write-queue overflow in stage_write
+     - +test=workload (all 53 beats of every tile compared). No assertion against
+       write-queue overflow has been written.
    * - O3
      - A tile emits 0 to 6 cross-tile texels, known only when its cascade ends, so a
        drain started at the level-5 word misses words 47 to 52 or reads stale ones.
@@ -50,17 +50,20 @@ covers it.
    * - O5
      - The cascade budget was stated against the wrong bound. With steps of 12 to 13
        cycles, tile (63,63) stalls the input, because tail plus 53 drain beats must
-       fit in 128 cycles.
+       fit in 1,024/L cycles (128 at L = 8).
      - minor
      - The last staging write comes no later than 70 cycles after the tile's last
-       beat at L = 8.
-     - +test=full_surface (throughput figure)
+       beat at L = 8. At the built L = 4 the window is 256 cycles, and the last
+       output beat comes within 160 cycles of the last input beat.
+     - +test=full_surface (tile_cycles 255.999756, and the 160-cycle check on every
+       tile)
    * - O6
      - A throughput figure read per tile can hide one lost cycle per tile.
      - minor
      - Cycles from the run's first accepted beat to its last, plus one, over the
        run's tiles, unrounded.
-     - +test=workload (goal tile_cycles x lanes of 1,024 or less)
+     - +test=workload (tile_cycles 255.998698 at L = 4, goal tile_cycles x lanes of
+       1,024 or less)
    * - O7
      - On the last beat the level-3, level-4 and level-5 texels and a cross-tile
        texel reach the shared queue in one cycle.
@@ -72,15 +75,16 @@ covers it.
        level-3 update would form an unlisted single-cycle loop.
      - minor
      - The L = 4 ready pattern is specified, and lane_sum adds both half-beats into
-       one beat sum. Only L = 8 is built.
-     - +test=workload (ready pattern at L = 8), running-sum timing report
+       one beat sum. The block is built at L = 4.
+     - ready-pattern check of the testbench in every run at L = 4, running-sum timing
+       report (not yet run)
    * - O9
      - Port facts that a bit-exact bench needs were missing (column order in a beat,
        channel bit positions, mip_tlast, tile_tuser constant within a tile).
      - minor
      - Stated in *RIME-MIPGEN interface*. A 2 x 2 block of RGB10A2 codes 48, 48, 49
        and 49 normalizes to 3107, halfway between 3075 and 3139, and encodes to 48.
-     - +test=encode_ties, +test=formats
+     - +test=encode, +test=formats
    * - L1
      - A core reset alone lost the programmed setting. The first tile after the reset
        ran on defaults, and a reset shorter than a pclk period was never seen at
@@ -111,7 +115,8 @@ covers it.
        emitted a level-7 texel at 3/4 of its value with no error.
      - serious
      - A core reset turns off every target's cross-tile levels until its next (0,0),
-       and a first tile other than (0,0) is an order error.
+       and a first tile other than (0,0) is an order error. The tiles that follow
+       it in order are accepted.
      - +test=core_reset
    * - L5
      - Registered, clock-gated port flops cannot fall while a reset is asserted.
@@ -141,7 +146,7 @@ covers it.
      - minor
      - The counters cross in Gray code, with the crossing's delay spread bounded to
        one clk_core period.
-     - +test=workload (counter reads under traffic)
+     - +test=stalls (counter reads under traffic)
    * - B1
      - Routing blockages drawn to the 0.048 um keep-out leave no legal spacing to the
        next track, so the block loses all of M7 instead of one track in three.
@@ -161,13 +166,16 @@ covers it.
        than planned would give a narrower 54% outline.
      - minor
      - The minimum width is stated, and the macros are rearranged if the outline
-       comes out narrower, with the utilization kept.
+       comes out narrower, with the utilization kept. The floorplan script instead
+       widens the core to 192 um and warns. At L = 4 the outline derived from
+       synthesis is 214 um wide, so neither applies.
      - floorplan check
    * - B4
      - The cell limit of 100,000 allows twice the estimate of 50,000.
      - minor
      - None. The limit is a ceiling, because synthesis settings alone move the count
-       by half. The sizing parameter is set to come nearest 50,000 placed cells.
+       by half. The sizing parameter is set to come nearest 50,000 placed cells,
+       which gives L = 4 (55,198 synthesized cells, against 70,520 at L = 8).
      - cell count of each synthesis run
    * - S1
      - The automatic commit was requested by the inverse of the configured flag,
@@ -177,7 +185,7 @@ covers it.
      - serious
      - The request is a core flop that is 0 in core reset, rises after release and
        clears when a commit is confirmed.
-     - +test=core_reset (targets programmed with the core held in reset)
+     - +test=commits (targets programmed with the core held in reset)
    * - S2
      - An APB reset asserted near a pclk edge during an open commit reached the target
        registers one edge before req, because flops sampled the asynchronously

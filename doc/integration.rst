@@ -2,12 +2,15 @@
 RIME-MIPGEN integration notes
 =============================
 
-``mipgen`` is a hard block for the tile store path of the GPU, one instance per path.
-It is a flat ASAP7 layout with eight SRAM macros inside, routed on M1 to M7 with its
-power grid on M8 and M9. Its outline is about 208 x 131 um including the core margin
-(estimate from the planned cell area, replaced by the measured outline at RTL freeze).
-The ports, registers and their behaviour are specified in *RIME-MIPGEN interface*, and
-the internal design in *RIME-MIPGEN specification*.
+``mipgen`` is a hard block for the tile store path of the GPU, one instance per path. It
+is a flat ASAP7 layout with eight SRAM macros inside, routed on M1 to M7 with its power
+grid on M8 and M9. It is built with L = 4 filter lanes and takes a tile in 256 clk_core
+cycles. The cell area of its synthesis gives a core of about 214.0 x 133.8 um and, with
+a margin of 1.08 um on every side, a die of about 216.2 x 135.9 um. The final outline is
+set by the placed run from the scan netlist, which is larger (*RIME-MIPGEN
+specification*, section Floorplan), and is fixed at RTL freeze. The ports, registers and
+their behaviour are specified in *RIME-MIPGEN interface*, and the internal design in
+*RIME-MIPGEN specification*.
 
 
 Placement
@@ -15,9 +18,10 @@ Placement
 
 The block is placed unmirrored (R0). Its x must be a multiple of 0.192 um, which is
 three M7 tracks, so that the M7 tracks that the block keeps free fall on the top's M7
-tracks. Its y should be a multiple of 0.064 um, so that the M6 pins on the west and
-east edges fall on the top's M6 tracks. The tile buffer sits against the west edge and
-the store unit across a channel from the east edge.
+tracks. Its y should be a multiple of 0.192 um as well, so that the M4 pins on the west
+edge (0.048 um pitch) and the M6 pins on the east edge (0.064 um pitch) fall on the
+top's tracks. The tile buffer sits against the west edge and the store unit across a
+channel from the east edge.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -29,7 +33,7 @@ the store unit across a channel from the east edge.
      - Neighbour
    * - west
      - tile_tvalid, tile_tready, tile_tlast, tile_tdata, tile_tuser
-     - M6
+     - M4
      - tile buffer, adjacent
    * - east
      - mip_tvalid, mip_tready, mip_tlast, mip_tdata, mip_tkeep, mip_tuser

@@ -6,7 +6,7 @@ The block ``mipgen`` takes finished 32 x 32 color tiles from the tile buffer on 
 256-bit AXI4-Stream at its west edge and sends the encoded texels of their mip levels
 to the store unit on a 256-bit AXI4-Stream at its east edge. An APB3 register file on
 its own clock holds an enable and a last level for each of the eight render targets.
-The block is built with L = 8 filter lanes, so it takes one tile beat in every
+The block is built with L = 4 filter lanes, so it takes one tile beat in every second
 clk_core cycle. Both streams follow AXI4-Stream and the register port follows APB3.
 
 
@@ -405,12 +405,20 @@ Throughput
 ==========
 
 With tile_tvalid and mip_tready held high and the block configured, tile_tready is
-high in every cycle, so a tile takes 128 cycles and the input carries 36 GB/s. At
-L = 8, outside reset and after the first commit, the only cause of a low tile_tready
-is the first beat of a tile that finds both staging memories still in use, which can
-only follow a low mip_tready. Because the west slice holds two beats, such a wait can
-show at the port after the first one or two beats of the waiting tile have been
-accepted. The testbench must accept tile_tready low in any cycle.
+high in every second cycle. It is low in the cycle after every accepted transfer,
+which includes the first beat of a tile and the beats that are discarded after a
+missing tile_tlast, and high again in the cycle after that. A tile therefore takes 256
+cycles back to back, and the input carries 18 GB/s.
+
+Outside reset and after the first commit, tile_tready is also low while the first beat
+of a tile waits for its staging memory. Tiles take the two staging memories strictly
+in turn, so a tile needs the memory of the tile two before it and waits until that
+tile has left it. This follows a low mip_tready, or a tile that ended early
+at tile_tlast. A tile that ends early can let the next tile reach a staging memory
+still in use, so tile_tready can then be low with mip_tready high. Because the west
+slice holds two beats, such a wait can show at the port after the first one or two
+beats of the waiting tile have been accepted. The testbench must accept tile_tready
+low in any cycle.
 
 The throughput figure is measured on a run with tile_tvalid and mip_tready held high.
 tile_cycles is the number of cycles from the run's first accepted beat to its last,
@@ -546,9 +554,11 @@ running, a commit closes no later than 12 pclk cycles after the write that opene
 
 The new set applies to every tile whose first beat is accepted after the commit has
 closed. A tile whose first beat was accepted earlier uses either set. With mip_tready
-held high, a tile whose first beat was accepted before the write that opened the
-commit completed uses the old set. Every tile uses one set for all of its levels, because the enable and last level are
-copied into the tile's record when the tile is admitted.
+held high, a tile whose first beat was accepted before the write that opened the commit
+completed uses the old set, unless the tile before it ended early at tile_tlast, which
+can hold its admission (see Throughput). Every tile uses one set for all of its levels,
+because the enable and last level are copied into the tile's record when the tile is
+admitted.
 
 The core also requests a commit by itself. Its request is a core flop that is 0 while
 the core is in reset, rises in the first cycle after the core reset ends, and clears
@@ -609,7 +619,8 @@ A tile ends at tile_tlast or at beat 127, whichever comes first. When tile_tlast
 early, the tile ends there with a tlast error, and the next beat starts a new tile.
 When beat 127 has no tile_tlast, the tile ends at beat 127 with a tlast error, and the
 beats after it up to and including the next beat with tile_tlast are accepted and
-discarded (tile_tready stays high). Discarded beats do not form a tile.
+discarded, at the same rate as the beats of a tile (see Throughput). Discarded beats
+do not form a tile.
 
 The order check keeps for each target the last admitted tile and, once learnt, the
 surface width in tiles. A tile (x,y) is in order in any of these cases:
@@ -619,10 +630,12 @@ surface width in tiles. A tile (x,y) is in order in any of these cases:
 * x = 0 and y = last y + 1, and last x + 1 equals the width when the width is known.
   The first such row wrap learns the width as last x + 1.
 
-After a core reset the first tile of each target must be (0,0), and any other first
-tile is an order error. Every admitted tile, with or without an error, becomes the
-target's last tile, so one lost tile costs one error and the tiles that follow it in
-order are accepted.
+Every admitted tile, with or without an error, becomes the target's last tile, so one
+lost tile costs one error and the tiles that follow it in order are accepted. After a
+core reset only the first tile of each target must be (0,0). Any other first tile is
+an order error, but it still becomes the target's last tile, so the tiles that follow
+it in order are accepted. Their levels 1 to 5 are sent, and their cross-tile levels
+stay off until the target's next error-free tile (0,0).
 
 A tile with an error of any class is consumed in full, sends no beat and makes no
 update of the cross-tile sums. Its target's cross-tile levels (6 to 11) stay off
@@ -643,7 +656,8 @@ and released through a two-flop reset synchronizer, whose output rst_sync_n fall
 once and rises at the second rising clock edge after the release (the third when the
 release meets that edge's setup window). Two further flops delay it to rst_n, which
 rises two edges after rst_sync_n. Every synchronous reset in the domain uses rst_n.
-In test mode (scan_mode = 1) rst_sync_n follows the port reset directly.
+In test mode (scan_mode = 1) both rst_sync_n and rst_n follow the port reset
+directly.
 
 .. list-table::
    :header-rows: 1
@@ -673,8 +687,10 @@ A core reset alone (rst_core_n low, presetn high) does the following:
   the pipeline and output that was not yet accepted are lost, and an output tile may
   end without mip_tlast.
 * CONFIGURED clears, and the active set is kept but not used until the next commit.
-* Every target's order state and cross-tile levels are cleared, so the first tile of
-  each target must be (0,0).
+* Every target's order state and cross-tile levels are cleared. The first tile of
+  each target must then be (0,0). When it is not, the tiles that follow it in order
+  are accepted with their cross-tile levels off, as given under Errors and tile
+  order.
 * TILE_COUNT and BEAT_COUNT return to 0. ERROR and the registers are kept.
 * A commit that is open is completed by the core once it leaves reset.
 
@@ -740,6 +756,9 @@ Concurrent requests
    * - mip_tready low over several tiles
      - The staging memories fill, and the first beat of the next tile waits at the
        input. Nothing is lost.
+   * - tile that ends early at tile_tlast, followed by more tiles
+     - The tile after it can wait at its first beat for the staging memory of the
+       tile before the short one, with mip_tready high. Nothing is lost.
    * - core reset while a beat waits on a low mip_tready
      - mip_tvalid falls at once and the beat is lost.
    * - reset of one domain while the other carries traffic
@@ -749,8 +768,8 @@ Concurrent requests
 Lane count
 ==========
 
-The block is built with L = 8, and only that value is built and tested. A build with
-L = 4 would take each beat over two cycles. Inside a tile tile_tready would then be low
-in the cycle after every accepted beat, so a tile would take 256 cycles and
-tile_cycles x lanes would still be 1,024. Every other rule in this document would be
-unchanged.
+The block is built and tested with L = 4. The RTL also takes L = 8, which is not
+built. At L = 8 a beat would be accepted in every cycle, so with the block configured
+and mip_tready high tile_tready would stay high inside and between tiles, a tile would
+take 128 cycles and the input would carry 36 GB/s. tile_cycles x lanes would still be
+1,024, and every other rule in this document would be unchanged.

@@ -8,7 +8,7 @@ memory, reduces each tile to its in-tile mip levels 1 to 5, carries partial sums
 across tiles for levels 6 to 11, and streams the encoded mip texels to the store unit
 beside the tiles. The block is hardened on ASAP7 as one flat block, ``mipgen``,
 closed at 889 ps (1,125 MHz) on clk_core at the SS corner (0.63 V, 100 C). It is built
-with L = 8 filter lanes, so it takes a tile in 128 cycles, which is 36 GB/s of tile
+with L = 4 filter lanes, so it takes a tile in 256 cycles, which is 18 GB/s of tile
 data.
 
 What is seen at the ports and registers, including the texel arithmetic, the output
@@ -54,19 +54,22 @@ Pipeline and units
        error and order checks
      - clk_core
    * - unpack, decode
-     - eight lanes, each splitting its texel and expanding every channel, with an
-       sRGB table per color channel per lane, registered on both sides
+     - four lanes, each splitting one texel of each half-beat and expanding every
+       channel, with an sRGB table per color channel per lane, registered on both
+       sides
      - clk_core
    * - lane_sum
-     - pairwise, quad and beat sums of the lanes, pipelined and free to retime
+     - pairwise, quad and beat sums of the lanes, joining the two half-beats into
+       one beat, pipelined and free to retime
      - clk_core
    * - reduce
      - level-1 row buffer, level-2 and level-3 row partial sums, level-4 and
        level-5 running sums
      - clk_core
    * - normalize, encode
-     - round, shift and encode per format over two or three stages, in dedicated
-       lanes for levels 1 and 2 and one shared lane for levels 3 to 11
+     - round, shift and encode per format over three stages (four for levels 1
+       and 2 at L = 4), in dedicated lanes for levels 1 and 2 and one shared lane
+       for levels 3 to 11
      - clk_core
    * - crosstile
      - read-add-write of the level 6 to 11 partial sums, emission of completed
@@ -83,13 +86,26 @@ Pipeline and units
      - register file, commit handshake, status synchronizers
      - pclk
 
-A tile is admitted at its first beat when a staging SRAM is free. Admission writes a
-tile record with the target, the tile position, the format, the staging index, the
-target's enable and last level, the target's cross-tile state and the error state.
-There are two records, one per staging SRAM, and every beat, sum and texel carries its
-record index down the pipe. No unit reads the configuration or tile_tuser anywhere
-else, because the tail of one tile overlaps the head of the next in every unit from
-decode to stage_write.
+At L = 4 a beat is taken every other cycle. tile_tready falls for one cycle after every
+accepted transfer, and tile_in hands each beat to unpack over two cycles, texels 0 to 3
+in the first and texels 4 to 7 in the second, so that the decode tables start at a flop
+in both. The four decode lanes expand one half-beat a cycle. lane_sum keeps the pair
+sums of the first half in a register of its own and moves the beat on with the second
+half, so reduce sees whole beats, at most one every other cycle, and every level is
+updated once a beat.
+
+A tile is admitted at its first beat when the staging SRAM next in turn is free.
+Admission writes a tile record with the target, the tile position, the format, the
+staging index, the target's enable and last level, the target's cross-tile state and
+the error state. There are two records, one per staging SRAM, and every beat, sum and
+texel carries its record index down the pipe. No unit reads the configuration or
+tile_tuser anywhere else, because the tail of one tile overlaps the head of the next
+in every unit from decode to stage_write.
+
+The two SRAMs are taken strictly in turn, so tiles leave in the order in which they
+arrived. A tile that ends early at tile_tlast can therefore let the next tile reach an
+SRAM that is still in use, and that tile then waits at its first beat even with
+mip_tready high.
 
 In reduce, each channel of level 1 stores the horizontal pair sums of even rows
 (16 columns of 17 bits) and adds them on odd rows. Levels 2 and 3 keep row partial
@@ -102,16 +118,58 @@ Every beat of a tile adds into the same sums, and the beats arrive back to back,
 neither interleaving nor retiming can take a register into these loops. The select
 comes straight from flops decoded one stage ahead. The operand is the registered beat
 sum, placed next to the accumulator, so the lane adder tree, which spans the width of
-the block, stays outside the loop. None of the loops has a timing exception, and the
-timing report lists each of them as a register-to-register path.
+the block, stays outside the loop. The cascade in crosstile keeps a running sum of its
+own, 38 bits a channel with one add a cycle, and it is built the same way, with its
+operand register beside the adder. None of the loops has a timing exception, and the
+timing report lists each of them as a register-to-register path. At L = 4 a beat
+reaches reduce at most every other cycle, but the loops are still timed as
+single-cycle paths, with no multicycle exception.
 
 Level-1 texels appear four a beat on odd rows, and level-2 texels two a beat on every
-fourth row. Encoding uses four dedicated lanes for level 1, two for level 2, and one
-shared lane for levels 3 to 11 behind a queue of at least four entries. On the last
-beat of a tile the level-3, level-4 and level-5 texels and a cross-tile texel can
-arrive together, so the queue takes several writes a cycle and never stalls reduce.
-The dedicated lanes are no slower than the shared lane, so a tile's level-1 and
-level-2 texels always reach stage_write before its end-of-tile marker.
+fourth row. At L = 4 encoding uses two dedicated lanes for level 1 and one for level 2,
+which encode each beat's texels in two halves on consecutive cycles and reassemble them,
+and one shared lane for levels 3 to 11 behind a queue of eight entries. At L = 8 there
+would be four dedicated lanes for level 1 and two for level 2, each encoding its texel
+of a beat in one cycle. On the last beat of a tile the level-3, level-4 and level-5
+texels and a cross-tile texel can arrive together, so the queue takes several writes a
+cycle and never stalls reduce. The dedicated lanes are no slower than the shared lane,
+so a tile's level-1 and level-2 texels always reach stage_write before its end-of-tile
+marker.
+
+
+Choice of lane count
+====================
+
+The RTL takes L = 4 or L = 8, and a tile takes 1,024/L cycles. L was set from one
+synthesis of the full RTL at each value, at 889 ps with the SS libraries of the LVT
+and SLVT cells and the SRAMs as black boxes. The rule is to take the value that comes
+nearest 50,000 placed cells.
+
+.. list-table:: Trial synthesis at both lane counts
+   :header-rows: 1
+   :widths: 10 18 24 24 24
+
+   * - L
+     - Cells
+     - Cell area
+     - With macros (7,326 um2)
+     - Cycles a tile
+   * - 8
+     - 70,520
+     - 9,733 um2
+     - 17,059 um2
+     - 128
+   * - 4
+     - 55,198
+     - 8,136 um2
+     - 15,462 um2
+     - 256
+
+Placement adds tap cells, repair buffers and the scan enable tree, so each placed
+count lies above its synthesized count, and L = 4 is the nearer. Most of the
+difference is in the sRGB decode tables, of which there is one per color channel per
+decode lane (24 at L = 8, 12 at L = 4), and in the encode lanes. The block is built at
+L = 4.
 
 
 Memories
@@ -175,8 +233,8 @@ which only mask emission. Skipping it for a disabled target would leave stale su
 that later tiles add to.
 
 A staging word is one output beat, laid out as *RIME-MIPGEN interface* (section Mip
-stream) gives it. stage_write keeps one assembly context and one write queue of at
-least four words for each staging SRAM, so both SRAMs can take a word in the same
+stream) gives it. stage_write keeps one assembly context and one write queue of
+four words for each staging SRAM, so both SRAMs can take a word in the same
 cycle. Words that finish together (a level-1 and a level-2 word on every fourth row,
 and a level-3 word on rows 7 and 23) wait in the queue, because each SRAM takes one
 write a cycle. A staging SRAM is drained once the tile's end-of-tile marker has passed
@@ -193,10 +251,11 @@ Their timing figures below are estimates and carry a 10% derate.
 Cascade and ping-pong budget
 ----------------------------
 
-A tile's staging SRAM is needed again two tiles later. At L = 8 with the input
-unthrottled, tile N's beats occupy cycles 0 to 127, and tile N + 2 needs the same SRAM
-at cycle 256. The tail of tile N (from its last beat to its last staging write) plus
-its drain must therefore fit in the 128 cycles between.
+A tile's staging SRAM is needed again two tiles later. At L = 4 with the input
+unthrottled, tile N's beats are accepted on every other cycle from 0 to 254, and tile
+N + 2 needs the same SRAM at cycle 512. The tail of tile N (from its last beat to its
+last staging write) plus its drain of up to 53 beats must therefore fit in the 256
+cycles between.
 
 .. list-table::
    :header-rows: 1
@@ -207,30 +266,34 @@ its drain must therefore fit in the 128 cycles between.
      - Ends by cycle
    * - last beat of tile N
      -
-     - 127
-   * - tail, up to the last staging write
-     - 70 at most
-     - 197
-   * - drain, up to 53 beats
-     - 53 at most
-     - 250
-   * - end marker to drain start, read latency, release and admission
-     - 5 left
-     - 255
+     - 254
+   * - tail and drain, up to the last output beat
+     - 160 at most
+     - 414
+   * - release of the SRAM and admission of tile N + 2
+     - 97 left
+     - 511
    * - first beat of tile N + 2
      -
-     - 256
+     - 512
 
-The tail holds the pipeline from the port to the level-5 sum, up to six cascade
-steps (levels 6 to 11), the shared encode lane and the staging write. Allowing about
-22 cycles for the pipeline before and after the cascade (estimate, until the stage
-counts are frozen), the six steps share 48 cycles, so one read-add-write step must take
-8 cycles or fewer. A plain step of 12 to 13 cycles would give a tail of more than 78
-cycles and stall the input at the tile that completes level 11.
+The bound of 160 cycles from a tile's last input beat to its last output beat is the
+one that *RIME-MIPGEN interface* (section Mip stream) gives with mip_tready high, and
+the testbench checks it on every tile of such a run. The tail holds the pipeline from
+the port to the level-5 sum, the cascade of levels 6 to 11, the shared encode lane and
+the staging write. crosstile issues the read of one level a cycle and keeps the steps
+of a cascade in flight together, so a cascade of six levels ends about 12 cycles after
+it starts, where six plain read-add-write steps would take 72 to 78.
 
-The next tile of the same target reads the partial sums at least 128 cycles after this
-tile's last beat, while this tile's cascade ends within 70 cycles. Two cascades
-therefore never overlap, and the partial-sum SRAMs serve one cascade at a time.
+At L = 8 the window would be 128 cycles, from a last beat at cycle 127 to tile N + 2
+at cycle 256. After 53 drain beats and about 5 cycles for the drain start, the read
+latency, the release and the admission, that leaves 70 cycles for the tail, and a
+longer tail would stall the input at the tile that completes level 11.
+
+The next tile of the same target reads the partial sums at least 256 cycles after this
+tile's last beat, long after this tile's cascade has ended. crosstile also runs one
+cascade at a time and holds one pending level-5 sum for each tile record, so the
+partial-sum SRAMs serve one cascade at a time.
 
 
 SRAM timing
@@ -294,8 +357,16 @@ stays low until the configured flag is set.
 Status holds sticky error bits, tile and beat counters, and commit and reset state.
 The counters cross to pclk in Gray code. A pclk edge may sample a Gray bus at any
 time, and it reads a valid value as long as at most one bit is in flight, so the
-crossing's delay spread is bounded to one clk_core period. Each error class reaches
-pclk as a level that is held high for 16 clk_core cycles, so pclk sees every rise.
+crossing's delay spread is bounded to one clk_core period.
+
+Each error class crosses to pclk as a level, not as a toggle. The core collects the
+errors of a class over a window of 32 clk_core cycles, raises the level for the first
+16 cycles of the next window and holds it low for the other 16. At 889 ps each phase
+lasts 14.2 ns, nearly three pclk periods, so pclk sees every rise and every fall, and
+the ERROR bit is set on each rise. A core reset can only lower a level, so it never
+reports an error that did not happen. The APB side keeps the previous level in a flop
+that resets high, so a level that is still high across an APB reset is not reported
+a second time.
 
 
 Clocks, resets and modes
@@ -349,7 +420,7 @@ multicycle or false path lies inside one clock.
      - two-flop synchronizer each
    * - error levels, 3 bits
      - clk_core to pclk
-     - two-flop synchronizer, level held 16 cycles
+     - two-flop synchronizer, level high for 16 of every 32 cycles
    * - tile and beat counters, 32 bits each
      - clk_core to pclk
      - Gray code, two-flop synchronizer
@@ -362,7 +433,7 @@ let flops of one domain see an asynchronous assertion on different edges, so an 
 reset could clear the target registers one pclk edge before req and the core could
 confirm a capture of cleared registers. The ports are gated by both rst_sync_n and
 rst_n, so they close at once on assertion and open only after the logic behind them
-has left reset.
+has left reset. In test mode both rst_sync_n and rst_n follow the port reset.
 
 Every flop other than those of the synchronizers resets synchronously, because ASAP7
 has no scan flop with an asynchronous reset. Clock gates are the ICG cell behind
@@ -381,43 +452,53 @@ Floorplan
 The outline is a rectangle of 1.6:1, sized for 54% utilization. Utilization is the
 standard-cell area of the scan netlist plus the macro area, over the core area.
 
-.. list-table:: Outline (estimate, replaced by the measured cell area at RTL freeze)
+.. list-table:: Outline derived from the synthesis at L = 4
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
-   * - standard cells, about 50,000 (estimate)
-     - about 7,000 um2
+   * - standard cells, 55,198 synthesized
+     - 8,136 um2
    * - macros, 6 x 702.2 + 2 x 1,556.1
      - 7,326 um2
-   * - core area, (7,000 + 7,326) / 0.54
-     - 26,530 um2
+   * - core area, (8,136 + 7,326) / 0.54
+     - 28,633 um2
    * - core width and height at 1.6:1
-     - 206.0 x 128.8 um
+     - 214.0 x 133.8 um
    * - macro share of the core
-     - 27.6%
+     - 25.6%
    * - cell density in the area outside the macros
-     - 36.5%
+     - 38.2%
+   * - final core and die, from the scan netlist of the placed run
+     - set by the placed run
+
+The floorplan script computes the outline itself from the netlist that it is given,
+and it counts every plain flop at the area of its scan replacement. The SDFH cell is
+0.073 um2 larger than the DFFHQN cell of the same drive, and the synthesis at L = 4 has
+15,045 flops, so the placed outline comes out larger than the derivation above, near
+221 x 138 um (estimate). The outline set by the placed run is the block's outline, and
+it is fixed at RTL freeze.
 
 Data flows from west to east. tile_in, unpack and decode fill the west third, with the
 lanes ordered along the edge as tile_tdata is. lane_sum and reduce sit in the middle,
 with the running-sum accumulators at the centre of the lanes. normalize, encode and
-stage_write follow toward the east. The two staging SRAMs are stacked against the
-east edge with their pins facing west, and drain and mip_out sit just west of them.
-The six partial-sum SRAMs form one row against the north edge as three mirrored
-pairs. Bank 0 and bank 1 of a slice face each other across a channel of at least
+stage_write follow toward the east. The two staging SRAMs are stacked in the south-east
+corner against the east edge, u_stage_0 lowest, with their pins facing west, and drain
+and mip_out sit just west of them. The six partial-sum SRAMs form one row against the
+north edge as three mirrored pairs, centred in the width left west of the staging
+column. Bank 0 and bank 1 of a slice face each other across a channel of at least
 14 um that holds that slice's registers, and crosstile lies below the row. apb_regs,
 the synchronizers and all south pins sit near the middle of the south edge.
 
 ::
 
    +------------------------------------------------------------+
-   | [psum s0 pair]   [psum s1 pair]   [psum s2 pair]  | stage 0 |
-   |        crosstile                                  |         |
-   | tile_in   lane_sum, reduce   normalize, encode    |---------|
-   | unpack                       stage_write   drain  | stage 1 |
-   | decode                                    mip_out |         |
+   |  [psum s0 pair]   [psum s1 pair]   [psum s2 pair]          |
+   |        crosstile                                  |---------|
+   | tile_in   lane_sum, reduce   normalize, encode    | stage 1 |
+   | unpack                       stage_write   drain  |---------|
+   | decode                                    mip_out | stage 0 |
    |                     apb_regs, sync                |         |
    +------------------------------------------------------------+
     west: tile_*          south: apb_*, clocks, scan      east: mip_*
@@ -425,7 +506,7 @@ the synchronizers and all south pins sit near the middle of the south edge.
 Every macro has a 2 um halo. The channel in a pair is at least 14 um because narrower
 rows beside a macro get no tap cells. The staging column needs
 2 x (46.8 + 2 x 2) = 101.6 um of height, and the partial-sum row with its halos 46 um,
-so the two do not fit above each other in a 128.8 um core and must sit side by side.
+so the two do not fit above each other in a 133.8 um core and must sit side by side.
 The core width must then hold both.
 
 .. list-table:: Minimum core width
@@ -443,15 +524,15 @@ The core width must then hold both.
    * - total
      - 191.57 um, so 192 um
 
-The estimated outline of 206.0 um leaves 14 um. If the measured outline comes out
-narrower than 192 um, the macros are rearranged and the utilization is kept. Each
-macro's signal pins are M4 shapes at a 0.048 um pitch, and M4 wires may only run on
-tracks (y = 0.012 + 0.048j), so each macro's y is snapped to put its pin centres on
+The derived outline of 214.0 um leaves 22 um. If the outline of the placed run comes
+out narrower than 192 um, the floorplan script widens the core to 192 um and warns.
+Each macro's signal pins are M4 shapes at a 0.048 um pitch, and M4 wires may only run
+on tracks (y = 0.012 + 0.048j), so each macro's y is snapped to put its pin centres on
 M4 tracks. That is a y that is a multiple of 0.048 um in R0 or MY, and 0.024 um off
 that in MX or R180. The floorplan, macro and pin placement are scripts that find
 objects by query.
 
-.. list-table:: Pins by edge
+.. list-table:: Pins by edge, spans from the derived outline
    :header-rows: 1
    :widths: 14 30 8 12 12 12 12
 
@@ -465,10 +546,10 @@ objects by query.
    * - west
      - tile_*
      - 276
-     - M6
-     - 128.8 um
-     - 0.467 um
-     - 7.3
+     - M4
+     - 129.8 um
+     - 0.470 um
+     - 9.8
    * - east
      - mip_*
      - 318
@@ -491,16 +572,21 @@ objects by query.
      -
      -
 
-The east pins run on M6 along the staging column, over the SRAMs, which block only M1
-to M4. At one pin every other track they would need 40.7 um, well within the column's
-93.6 um. The south pins are grouped around the middle of the edge next to apb_regs,
-and at eight M5 tracks a pin they take 46.5 um of the 206 um edge. In all there are
-715 signal pins.
+The west pins are spread over the core height less 2 um at each end, in tile_tdata bit
+order, with tile_tvalid, tile_tlast, tile_tready and tile_tuser between bits 127 and
+128. The east pins run on M6 along the staging column, over the SRAMs, which block
+only M1 to M4. They are ordered the same way, with mip_tvalid, mip_tlast, mip_tready,
+mip_tkeep and mip_tuser between bits 127 and 128 of mip_tdata. At one pin every other
+track they would need 40.7 um, well within the column's 93.6 um. The south pins are
+grouped around the middle of the edge next to apb_regs, with clk_core at the centre,
+the scan pins and rst_core_n west of it and pclk, presetn and the APB pins east of it.
+At eight M5 tracks a pin they take 46.5 um of the 214 um edge. In all there are 715
+signal pins.
 
 The 256-bit datapath runs west to east on the horizontal layers, and the 152-bit
 partial-sum paths run north into the macro row on M5 and M7. The core height of
-128.8 um gives 2,012 M6 tracks, and its width gives 3,219 M7 tracks, of which two
-thirds (2,146) are the block's own.
+133.8 um gives 2,090 M6 tracks, and its width gives 3,344 M7 tracks, of which two
+thirds (2,229) are the block's own.
 
 
 Power grid and layers
@@ -579,8 +665,9 @@ Budgets
    * - Item
      - Budget
    * - cells
-     - about 50,000 placed (estimate). The limit of 100,000 is a ceiling of twice
-       the estimate, because synthesis settings alone move the count by half.
+     - about 50,000 placed (estimate), 55,198 in the synthesis at L = 4. The limit
+       of 100,000 is a ceiling of twice the estimate, because synthesis settings
+       alone move the count by half.
    * - SLVT share
      - at most 35% of cells, LVT unrestricted
    * - setup at SS
@@ -596,7 +683,7 @@ Budgets
    * - IR drop
      - 2% of the supply on each rail
    * - throughput
-     - 128 cycles a tile at L = 8, unthrottled
+     - 256 cycles a tile at L = 4, unthrottled
 
 Port delays count from the mean clock arrival at the registers. The share left inside
 the block is as follows.
@@ -642,29 +729,43 @@ author, and runs in at most twelve runs under 40 seconds in all.
    * - Run
      - Content
    * - +test=workload
-     - interleaved targets in all three formats with tile_tvalid and mip_tready
-       held high, throughput figure and activity for power
+     - 768 tiles of interleaved targets in all three formats with tile_tvalid and
+       mip_tready held high, throughput figure and activity for power
    * - +test=full_surface
-     - a 2048 x 2048 surface to level 11
+     - a 2048 x 2048 surface to level 11, throughput figure
    * - +test=nonsquare
      - non-square surfaces
    * - +test=formats
      - the format changing on every tile
    * - +test=stalls
-     - random gaps on tile_tvalid and random low mip_tready
+     - random gaps on tile_tvalid, random low mip_tready, counter reads under
+       traffic
    * - +test=core_reset
-     - core reset alone in mid-traffic and during a cascade, short resets, bring-up
-       with the core held in reset, an access in the first cycle after release
+     - core reset alone in mid-traffic with mip_tready low, a reset of four clk_core
+       cycles, a reset during a cascade with the stream resuming mid-surface, a beat
+       presented in the first cycle after release
    * - +test=apb_reset
-     - APB reset alone in mid-traffic and at several points of a commit, an access
-       in the first cycle after release
+     - APB reset alone in mid-traffic, in an access and at several points of a
+       commit, an access in the first cycle after release
    * - +test=commits
-     - commits under traffic that change enables and last levels, writes during an
-       open commit
+     - bring-up with the targets programmed while the core is held in reset, a
+       commit opened during a core reset, commits under traffic that change enables
+       and last levels, writes during an open commit, refused and unmapped accesses
    * - +test=errors
-     - every error class in mid-traffic, then recovery at the next surface
-   * - +test=encode_ties
-     - encode ties in every format, including the RGB10A2 case of codes 48 and 49
+     - early and missing tile_tlast, the reserved format, tiles out of order (a
+       skipped tile, a dropped last tile of a row, a tile past the width, a first
+       tile other than (0,0)), then recovery at the next (0,0)
+   * - +test=encode
+     - the RGB10A2 tie of codes 48, 48, 49 and 49, sRGB pairs with an exact
+       midpoint, and full scale, zero, a single spike and a ramp in every format up
+       to level 7
+
+At L = 4 all ten runs pass, in about 27 s in all. The workload run prints
+``FIGURE tile_cycles 255.998698`` and the full_surface run
+``FIGURE tile_cycles 255.999756``, both with ``FIGURE lanes 4``. These are exactly
+256 - 1/N for their N tiles (768 and 4,096), because the count ends at the run's last
+accepted beat, one cycle before the end of its two-cycle slot. No cycle is lost, and
+tile_cycles x lanes is below 1,024.
 
 Sign-off is ``signoff run signoff/mipgen.toml``. Project scripts cover what it does
 not: a scan shift simulation through every chain, a four-state simulation with no
