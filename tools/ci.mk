@@ -6,9 +6,9 @@ FLOW_PLACED_V := $(FLOW_RESULTS)/3_place.v
 
 .PHONY: ci-function ci-placed ci-eqcheck ci-early ci-floorplan ci-placed-checks
 
-# testbench, mutants and the lock, on the RTL alone
+# testbench, coverage, mutants and the lock, on the RTL alone
 ci-function:
-	signoff run signoff/mipgen.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/function
+	signoff run signoff/mipgen.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
 
 # the placed layout as DEF and its netlist with scan stitched, for the checks below
 ci-placed: flow-place
