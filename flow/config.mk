@@ -13,7 +13,9 @@ export SDC_FILE            ?= $(MIPGEN_ROOT)/constraints/mipgen_func.sdc
 export MIPGEN_SDC = $(SDC_FILE)
 
 # libraries, flops and clock buffers take the first Vt
-export ASAP7_USE_VT = LVT RVT SLVT
+# RVT is left out: timing-driven placement swapped 36,792 cells to it on an
+# estimate of slack, and the placed block then missed by 99 ps (runs/place_l4.rst)
+export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
 
 # memories, typical view only, used at both corners
@@ -74,6 +76,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 # ps by which the memories' clock leads their registers'
 export MIPGEN_MACRO_CLOCK_LEAD = 50
+# each memory clock pin gets a buffer of this size beside it
+export MIPGEN_MACRO_CLOCK_BUFFER = BUFx4
 
 # final report, the platform leaves M8 and M9 without resistance
-export PRE_FINAL_REPORT_TCL = $(MIPGEN_FLOW_DIR)/final_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(MIPGEN_FLOW_DIR)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(MIPGEN_FLOW_DIR)/final_corners.tcl
+
+# static drop, in ir.tcl: logic at the default activity, memories at their budget
+export MIPGEN_IR_CORNER      = TT
+export MIPGEN_IR_VOLTAGE     = $(TC_VOLTAGE)
+export MIPGEN_IR_LIMIT_PCT   = 2
+export MIPGEN_PSUM_POWER_MW  = 3
+export MIPGEN_STAGE_POWER_MW = 4

@@ -108,6 +108,32 @@ proc cut { swire via x y } {
   odb::dbSBox_create $swire $via $x $y STRIPE
 }
 
+# top of a stack at x, y6: an M8 strap of the same net, or a pad and a V8 cut
+# under the M9 strap where no M8 strap lies; a pad keeps the 0.080 um that M8
+# needs beside a narrow shape from every strap
+proc stack_top { name other x y6 } {
+  upvar 1 m8 m8
+  set clear [expr { 44 + 80 }]
+  foreach strap8 $m8($name) {
+    lassign $strap8 mx1 my1 mx2 my2
+    if { [overlaps [expr { $x - $clear }] [expr { $x + $clear }] $mx1 $mx2] &&
+         [overlaps [expr { $y6 - $clear }] [expr { $y6 + $clear }] $my1 $my2] } {
+      if { $x - 27 >= $mx1 && $x + 27 <= $mx2 && $y6 - 20 >= $my1 && $y6 + 20 <= $my2 } {
+        return strap
+      }
+      return none
+    }
+  }
+  foreach strap8 $m8($other) {
+    lassign $strap8 mx1 my1 mx2 my2
+    if { [overlaps [expr { $x - $clear }] [expr { $x + $clear }] $mx1 $mx2] &&
+         [overlaps [expr { $y6 - $clear }] [expr { $y6 + $clear }] $my1 $my2] } {
+      return none
+    }
+  }
+  return pad
+}
+
 set macro_stacks {}
 foreach name $nets {
   set other [expr { $name eq "VDD" ? "VSS" : "VDD" }]
@@ -124,28 +150,16 @@ foreach name $nets {
           continue
         }
         set y [expr { ($ty1 + $ty2) / 2 }]
-        set y6 [expr { $m6_origin + round(double($y - $m6_origin) / $m6_pitch) * $m6_pitch }]
 
-        # top of the stack: an M8 strap of the same net, or a pad and a V8 cut
-        # under the M9 strap where no M8 strap lies
-        set top pad
-        foreach strap8 $m8($name) {
-          lassign $strap8 mx1 my1 mx2 my2
-          if { [overlaps [expr { $x - 84 }] [expr { $x + 84 }] $mx1 $mx2] &&
-               [overlaps [expr { $y6 - 84 }] [expr { $y6 + 84 }] $my1 $my2] } {
-            if { $x - 27 >= $mx1 && $x + 27 <= $mx2 && $y6 - 20 >= $my1 && $y6 + 20 <= $my2 } {
-              set top strap
-            } else {
-              set top none
-            }
+        # the stack turns up to M6 on the nearest M6 track that lets its top
+        # clear the M8 straps, at most two tracks off the rail
+        set nearest [expr { $m6_origin + round(double($y - $m6_origin) / $m6_pitch) * $m6_pitch }]
+        set top none
+        foreach shift {0 -1 1 -2 2} {
+          set y6 [expr { $nearest + $shift * $m6_pitch }]
+          set top [stack_top $name $other $x $y6]
+          if { $top ne "none" } {
             break
-          }
-        }
-        foreach strap8 $m8($other) {
-          lassign $strap8 mx1 my1 mx2 my2
-          if { [overlaps [expr { $x - 84 }] [expr { $x + 84 }] $mx1 $mx2] &&
-               [overlaps [expr { $y6 - 84 }] [expr { $y6 + 84 }] $my1 $my2] } {
-            set top none
           }
         }
         if { $top eq "none" } {

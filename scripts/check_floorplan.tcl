@@ -362,15 +362,16 @@ proc source_flop { net } {
 }
 
 
-# the next scan input on a net, or the scan_out port, through buffers added by repair
+# the next scan input on a net, or the scan_out port, through buffers and
+# inverter pairs added by repair
 proc reach { net } {
-  set queue [list $net]
+  set queue [list [list $net 0]]
   set port_net NULL
   for { set depth 0 } { $depth < 64 && [llength $queue] > 0 } { incr depth } {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net inverted
     set queue [lrange $queue 1 end]
     foreach bterm [$net getBTerms] {
-      if { [string match scan_out* [$bterm getName]] } {
+      if { [string match scan_out* [$bterm getName]] && !$inverted } {
         set port_net $net
       }
     }
@@ -380,13 +381,13 @@ proc reach { net } {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if { [[$iterm getMTerm] getName] eq "SI" } {
+      if { [[$iterm getMTerm] getName] eq "SI" && !$inverted } {
         return [list $inst NULL]
       }
-      if { [regexp {^(BUF|HB)} $master] } {
+      if { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
         set out [[$inst findITerm Y] getNet]
         if { $out ne "NULL" } {
-          lappend queue $out
+          lappend queue [list $out [expr { $inverted ^ [regexp {^(INV|CKINV)} $master] }]]
         }
       }
     }
