@@ -6,20 +6,25 @@ FLOW_CONFIG   ?= flow/config.mk
 FLOW_THREADS  ?= 8
 FLOW_PNR      ?= /usr/local/bin/laypnr
 FLOW_OPENROAD ?= openroad
+FLOW_PYTHON   ?= python3
 
 FLOW_WORK    = $(abspath $(FLOW_DIR))
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mipgen/base
 
 # the netlist and constraints are copied in as the stock synthesis outputs, and -o
 # keeps make from running its own synthesis over them
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_MAKE_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(FLOW_WORK) \
-	OPENROAD_EXE=$(FLOW_PNR) \
 	NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+FLOW_MAKE = $(MAKE) $(FLOW_MAKE_ARGS) OPENROAD_EXE=$(FLOW_PNR)
+
+# analysis scripts that openroad runs in the same environment, on the stock
+# flow's results
+FLOW_OPENROAD_RUN = $(MAKE) $(FLOW_MAKE_ARGS) OPENROAD_EXE=$(shell command -v $(FLOW_OPENROAD)) run
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -34,7 +39,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-floorplan flow-place flow-cts flow-route flow-finish flow-placed-def flow-check-floorplan \
-	flow-image flow-clean
+	flow-image flow-ir flow-check-m7 flow-routed-image flow-clean
 
 flow-floorplan: $(FLOW_INPUTS)
 	$(FLOW_MAKE) floorplan
@@ -65,6 +70,17 @@ flow-check-floorplan: flow-placed-def
 flow-image: flow-placed-def
 	IMAGE_DEF=$(FLOW_RESULTS)/3_place.def IMAGE_PNG=$(FLOW_WORK)/mipgen_placed.png QT_QPA_PLATFORM=offscreen \
 		$(FLOW_OPENROAD) -exit -no_init scripts/layout_image.tcl
+
+# static drop of the routed grid, with the memories at their power budget
+flow-ir: flow-finish
+	$(FLOW_OPENROAD_RUN) RUN_SCRIPT=$(abspath flow/ir.tcl) RUN_LOG_NAME_STEM=6_ir
+
+flow-check-m7: flow-finish
+	$(FLOW_PYTHON) scripts/check_m7.py $(FLOW_RESULTS)/6_final.def
+
+flow-routed-image: flow-finish
+	IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_PNG=$(FLOW_WORK)/mipgen_routed.png IMAGE_ROUTED=1 IMAGE_WIDTH=640 \
+		QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -exit -no_init scripts/layout_image.tcl
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
