@@ -194,7 +194,9 @@ covers it.
      - serious
      - In each domain the synchronized reset passes two more flops, and every
        synchronous reset uses the second. The ports are gated by both.
-     - +test=apb_reset
+     - Sign-off slack: the synchronous reset is now an ordinary timed path from a
+       flop, so every register sees it on the same edge. Zero-delay simulation cannot
+       show the race; +test=apb_reset checks the outcome of resets during a commit.
    * - S3
      - A power via stack centred on a free track passes a check of shape centres, but
        its M7 pad is wider than 0.032 um. As a wide shape it needs 0.072 um to a top
