@@ -75,3 +75,14 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 61,835
      - 9,737
      - place_l4.rst
+   * - route-l4
+     - 828c9d4
+     - GDS
+     - +24.8
+     - 0
+     - +8.4
+     - 5 tracks after repair
+     - 0 judged
+     - 
+     - 10,179
+     - route_l4.rst
