@@ -22,8 +22,27 @@ module mipgen_reset_sync (
     end
   end
 
-  // scan mode hands every reset to the port
-  assign rst_sync_n = scan_mode ? rst_async_n : reset_stage2_n;
+  // scan mode hands every reset to the port. The bypass is built from library
+  // cells that synthesis keeps: written as logic, it was merged with the
+  // synchronizer into one gate in which the port still reached the registers
+  // with scan_mode held at 0, so that case analysis could not cut the port's
+  // path in functional mode.
+  wire scan_mode_n;
+
+  (* dont_touch = "true" *)
+  INVx1_ASAP7_75t_L u_scan_mode_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  (* dont_touch = "true" *)
+  AO22x1_ASAP7_75t_L u_bypass_sync (
+    .A1 (scan_mode),
+    .A2 (rst_async_n),
+    .B1 (scan_mode_n),
+    .B2 (reset_stage2_n),
+    .Y  (rst_sync_n)
+  );
 
   // delayed reset for the synchronous resets
   always @(posedge clk) begin
@@ -31,6 +50,13 @@ module mipgen_reset_sync (
     delay_stage2_n <= delay_stage1_n;
   end
 
-  assign rst_n = scan_mode ? rst_async_n : delay_stage2_n;
+  (* dont_touch = "true" *)
+  AO22x1_ASAP7_75t_L u_bypass_delay (
+    .A1 (scan_mode),
+    .A2 (rst_async_n),
+    .B1 (scan_mode_n),
+    .B2 (delay_stage2_n),
+    .Y  (rst_n)
+  );
 
 endmodule
