@@ -8,9 +8,14 @@ create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 150 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# scan logic is idle in functional mode: shift enable off, reset synchronizers in use
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
+# scan logic is idle in functional mode: shift enable off, reset synchronizers in use.
+# The layout flow reads these constraints through mipgen_flow.sdc, which leaves
+# both free, so that placement and repair also see the shift paths and fix their
+# hold; sign-off holds them in each mode.
+if {![info exists ::mipgen_scan_free] || !$::mipgen_scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

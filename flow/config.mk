@@ -2,12 +2,13 @@ export DESIGN_NAME     = mipgen
 export DESIGN_NICKNAME = mipgen
 export PLATFORM        = asap7
 
-MIPGEN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export MIPGEN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export MIPGEN_FLOW_DIR = $(MIPGEN_ROOT)/flow
 
 # design inputs
 export SYNTH_NETLIST_FILES ?= $(MIPGEN_ROOT)/build/synth/mipgen.v
-export SDC_FILE            ?= $(MIPGEN_ROOT)/constraints/mipgen_func.sdc
+# the functional constraints with the scan controls left free
+export SDC_FILE            ?= $(MIPGEN_ROOT)/constraints/mipgen_flow.sdc
 
 # the clock tree hook reads the constraints again, and SDC_FILE is gone by then
 export MIPGEN_SDC = $(SDC_FILE)

@@ -226,7 +226,8 @@ foreach inst [dict values $ties] {
 
 # scan_en tree: a buffer for each 6 um tile of flops, one for each 8 x 8 tiles,
 # and one at the port; the leaves are kept as built and repair may buffer the
-# long nets above them
+# long nets above them. Nets and cells never share a name, which a netlist
+# reader would take as one object declared twice.
 set tile [expr { 6 * $dbu }]
 set leaves {}
 foreach inst [concat {*}[dict values $flops]] {
@@ -267,7 +268,7 @@ foreach group [dict keys $groups] {
     set cx [expr { $cx / [llength $members] }]
     set cy [expr { $cy / [llength $members] }]
     set leaf [add_cell BUFx4_ASAP7_75t_$vt "scan_en_leaf_$leaf_count" $cx $cy]
-    set leaf_net [odb::dbNet_create $block "scan_en_leaf_$leaf_count"]
+    set leaf_net [odb::dbNet_create $block "scan_en_leaf_net_$leaf_count"]
     [$leaf findITerm Y] connect $leaf_net
     foreach inst $members {
       [$inst findITerm SE] connect $leaf_net
@@ -282,7 +283,7 @@ foreach group [dict keys $groups] {
   set gy [expr { $sum_y / [llength $leaf_cells] }]
   set branch [add_cell BUFx8_ASAP7_75t_$vt "scan_en_branch_[join $group _]" $gx $gy]
   [$branch findITerm A] connect $trunk
-  set branch_net [odb::dbNet_create $block "scan_en_branch_[join $group _]"]
+  set branch_net [odb::dbNet_create $block "scan_en_branch_net_[join $group _]"]
   [$branch findITerm Y] connect $branch_net
   foreach leaf $leaf_cells {
     [$leaf findITerm A] connect $branch_net

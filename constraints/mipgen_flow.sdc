@@ -1,0 +1,6 @@
+# Constraints of the layout flow: the functional constraints with scan_en and
+# scan_mode left free, so that the shift paths between scan flops and the
+# reset bypass are timed, and their hold repaired, in the same runs as the
+# functional paths. Sign-off times each mode with its own constraints.
+set ::mipgen_scan_free 1
+source $::env(MIPGEN_ROOT)/constraints/mipgen_func.sdc
