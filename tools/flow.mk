@@ -1,7 +1,7 @@
 # place and route: the stock flow's stages, each run by laypnr
 FLOW_DIR      ?= build/flow
 FLOW_NETLIST  ?= build/synth/mipgen.v
-FLOW_SDC      ?= constraints/mipgen_func.sdc
+FLOW_SDC      ?= constraints/mipgen_flow.sdc
 FLOW_CONFIG   ?= flow/config.mk
 FLOW_THREADS  ?= 8
 FLOW_PNR      ?= /usr/local/bin/laypnr
@@ -20,7 +20,11 @@ FLOW_MAKE_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
-FLOW_MAKE = $(MAKE) $(FLOW_MAKE_ARGS) OPENROAD_EXE=$(FLOW_PNR)
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it: a first
+# route had 217 ps between a gated branch and the rest, and the port registers
+# on the west and east edges must lie within 30 ps of the mean arrival
+FLOW_CTS_ARGS ?= -max_skew 25 -repair_clock_nets
+FLOW_MAKE = $(MAKE) $(FLOW_MAKE_ARGS) OPENROAD_EXE=$(FLOW_PNR) CTS_ARGS="$(FLOW_CTS_ARGS)"
 
 # analysis scripts that openroad runs in the same environment, on the stock
 # flow's results
@@ -31,7 +35,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) constraints/mipgen_func.sdc
 	mkdir -p $(@D)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
