@@ -205,3 +205,48 @@ covers it.
      - Only minimum-width (0.032 um) M7 shapes centred on free tracks are allowed,
        power via pads included. The DEF check checks width as well as distance.
      - M7 DEF check
+
+Change of the lane count to L = 4
+=================================
+
+The change from L = 8 to L = 4 was reviewed in the same way, against the requirements
+and the plan as changed. The review worked the throughput window, the tile port's
+ready pattern, the queue depths, the running-sum loops, the staging and partial-sum
+SRAM ports, the outline and the pin counts without finding a fault in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The plan said that the dedicated lanes are no slower than the shared lane, but
+       at L = 4 they take one stage more and encode in two halves. If the texels of
+       masked levels 3 to 5 skipped the shared lane, a tile with last level 2 would
+       pass its end-of-tile marker about one cycle before its last level-1 and
+       level-2 words, and the drain would read stale words.
+     - minor
+     - None in the RTL. The texels of levels 3 to 5 pass the shared lane for every
+       tile, whatever the last level, and the marker follows them. The plan now
+       states this, and that the margin is small.
+     - +test=commits (last levels 2 and 4, every word of every tile compared)
+   * - R2
+     - The synthesized L = 4 netlist misses 889 ps by 69 ps on the path from tile_in's
+       texel register through an sRGB table into unpack's register, and the plan
+       leaves no stage to close it.
+     - minor
+     - None. The figure is an estimate with ideal clocks and wires by fan-out. After
+       placement and repair the path has positive slack, and the routed block's
+       worst functional paths lie in the encode lanes.
+     - sign-off slack of the routed block
+   * - R3
+     - The interface said that every rule but the ready pattern is unchanged at
+       L = 8, but the bound of 160 cycles from a tile's last input beat to its last
+       output beat would stall tile N + 2 by about 31 cycles there.
+     - minor
+     - The interface gives the bound at L = 8 as 123 cycles.
+     - document change only; L = 8 is not built

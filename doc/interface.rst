@@ -772,4 +772,7 @@ The block is built and tested with L = 4. The RTL also takes L = 8, which is not
 built. At L = 8 a beat would be accepted in every cycle, so with the block configured
 and mip_tready high tile_tready would stay high inside and between tiles, a tile would
 take 128 cycles and the input would carry 36 GB/s. tile_cycles x lanes would still be
-1,024, and every other rule in this document would be unchanged.
+1,024. The bound from a tile's last input beat to its last output beat would be 123
+cycles in place of 160 (70 cycles of tail and 53 drain beats), so that tile N + 2
+still finds its staging SRAM free at cycle 256. Every other rule in this document
+would be unchanged.

@@ -132,9 +132,13 @@ and one shared lane for levels 3 to 11 behind a queue of eight entries. At L = 8
 would be four dedicated lanes for level 1 and two for level 2, each encoding its texel
 of a beat in one cycle. On the last beat of a tile the level-3, level-4 and level-5
 texels and a cross-tile texel can arrive together, so the queue takes several writes a
-cycle and never stalls reduce. The dedicated lanes are no slower than the shared lane,
-so a tile's level-1 and level-2 texels always reach stage_write before its end-of-tile
-marker.
+cycle and never stalls reduce. The texels of levels 3 to 5 pass the shared lane for
+every tile, whatever the target's last level, because the setting masks only emission.
+The end-of-tile marker follows them through the queue, so it reaches stage_write after
+the tile's last level-1 and level-2 words, whose lanes never stall. The margin is
+small at L = 4, where the dedicated lanes take one stage more than the shared lane and
+encode in two halves, so the testbench compares every word of every tile, and a word
+written after its tile's drain has started shows as a stale word.
 
 
 Choice of lane count
