@@ -10,11 +10,13 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # scan logic is idle in functional mode: shift enable off, reset synchronizers in use.
 # The layout flow reads these constraints through mipgen_flow.sdc, which leaves
-# both free, so that placement and repair also see the shift paths and fix their
-# hold; sign-off holds them in each mode.
+# scan_en free, so that placement and repair also see the shift paths and fix
+# their hold. scan_mode stays held there too: it only bypasses the reset
+# synchronizers, and a free scan_mode times the reset ports into the outputs
+# they gate.
+set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::mipgen_scan_free] || !$::mipgen_scan_free} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_mode]
 }
 
 # drivers and loads

@@ -204,23 +204,33 @@ for { set i 0 } { $i < [llength $chains] } { incr i } {
   utl::info FLW 954 "chain $i: [llength $chain] flops, [dict get $domain_of [[lindex $chain 0] getName]]"
 }
 
+# a tie left without loads goes with its net, which still has the port's name;
+# supply pins don't count as loads
 foreach inst [dict values $ties] {
   set loads 0
+  set signal_nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
+    if { $net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    lappend signal_nets $net
+    if { [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0 } {
       incr loads
     }
   }
   if { $loads == 0 } {
     foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
       $iterm disconnect
-      if { $net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+    }
+    foreach net $signal_nets {
+      if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
         odb::dbNet_destroy $net
       }
     }
     odb::dbInst_destroy $inst
+  } else {
+    utl::warn FLW 956 "tie [$inst getName] beside a scan output still has other loads"
   }
 }
 
