@@ -1,0 +1,92 @@
+# hand-off views of the block, each written by laypnr from the flow's database
+VIEWS_DIR      ?= build/views
+VIEWS_STAGE    ?= 6_final
+VIEWS_THREADS  ?= 4
+VIEWS_CORNERS  ?= SS TT FF
+VIEWS_MODES    ?= func shift
+VIEWS_FLAVORS  ?= LVT SLVT
+VIEWS_MACROS   ?= fakeram_256x64 fakeram7_64x256
+VIEWS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+# the corner whose clock arrivals place the port budgets of the written constraints
+VIEWS_SDC_CORNER ?= SS
+
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_DB   = $(FLOW_RESULTS)/$(VIEWS_STAGE).odb
+VIEWS_ENV  = VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_FLAVORS="$(VIEWS_FLAVORS)" \
+	VIEWS_MACROS="$(VIEWS_MACROS)" VIEWS_DB=$(VIEWS_DB)
+VIEWS_PNR  = $(FLOW_PNR) -exit -threads $(VIEWS_THREADS)
+
+VIEWS_FILES = $(VIEWS_DIR)/mipgen.lef $(VIEWS_DIR)/mipgen.v \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mipgen_$(corner).lib $(VIEWS_DIR)/mipgen_$(corner).spef) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/mipgen_$(mode).sdc)
+# the flow writes GDS at its last stage only
+ifeq ($(VIEWS_STAGE),6_final)
+VIEWS_FILES += $(VIEWS_DIR)/mipgen.gds
+endif
+
+.PHONY: views views-check views-clean
+
+views: $(VIEWS_FILES)
+ifneq ($(VIEWS_STAGE),6_final)
+	@echo "views: from $(VIEWS_STAGE), without GDS"
+endif
+	@ls -l $(VIEWS_FILES)
+
+# redone when the database, the scripts or the constraints change
+build/stamps/views.stamp: FORCE
+	@test -f $(VIEWS_DB) || { echo "views: $(VIEWS_DB) is missing, the flow has not reached $(VIEWS_STAGE)"; exit 1; }
+	@scripts/stamp.sh $@ $(VIEWS_DB) $(wildcard flow/views_*.tcl) scripts/drop_driving_cells.tcl \
+		$(foreach mode,$(VIEWS_MODES),constraints/mipgen_$(mode).sdc)
+
+$(VIEWS_WORK)/mipgen_%_model.sdc: constraints/mipgen_%.sdc scripts/drop_driving_cells.tcl
+	tclsh scripts/drop_driving_cells.tcl $< $@
+
+# one session a corner: with several loaded, every model took the slow clock-to-output
+$(VIEWS_DIR)/mipgen_%.lib $(VIEWS_DIR)/mipgen_%.spef: build/stamps/views.stamp $(VIEWS_WORK)/mipgen_func_model.sdc
+	mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/mipgen_func_model.sdc \
+		VIEWS_LIB=$(VIEWS_DIR)/mipgen_$*.lib VIEWS_SPEF=$(VIEWS_DIR)/mipgen_$*.spef \
+		$(VIEWS_PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
+		|| { rm -f $(VIEWS_DIR)/mipgen_$*.lib $(VIEWS_DIR)/mipgen_$*.spef; tail -n 30 $(VIEWS_WORK)/model_$*.log; exit 1; }
+
+$(VIEWS_DIR)/mipgen.lef $(VIEWS_DIR)/mipgen.v &: build/stamps/views.stamp
+	mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEWS_CORNER=$(firstword $(VIEWS_CORNERS)) VIEWS_LEF=$(VIEWS_DIR)/mipgen.lef VIEWS_NETLIST=$(VIEWS_DIR)/mipgen.v \
+		$(VIEWS_PNR) flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
+		|| { rm -f $(VIEWS_DIR)/mipgen.lef $(VIEWS_DIR)/mipgen.v; tail -n 30 $(VIEWS_WORK)/layout.log; exit 1; }
+
+$(VIEWS_DIR)/mipgen_%.sdc: build/stamps/views.stamp $(VIEWS_DIR)/mipgen_$(VIEWS_SDC_CORNER).spef
+	mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEWS_CORNER=$(VIEWS_SDC_CORNER) VIEWS_SPEF=$(VIEWS_DIR)/mipgen_$(VIEWS_SDC_CORNER).spef \
+		VIEWS_SDC=constraints/mipgen_$*.sdc VIEWS_SDC_OUT=$@ \
+		$(VIEWS_PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
+		|| { rm -f $@; tail -n 30 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
+
+$(VIEWS_DIR)/mipgen.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# the written constraints on the netlist, and the models against flat timing of
+# the netlist and SPEF, in sta
+VIEWS_CHECK_CORNER    ?= SS
+VIEWS_CHECK_TOLERANCE ?= 5
+VIEWS_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_FLAVORS="$(VIEWS_FLAVORS)" \
+	VIEWS_MACROS="$(VIEWS_MACROS)" VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+	VIEWS_SDC_CORNER=$(VIEWS_SDC_CORNER) VIEWS_CHECK_CORNER=$(VIEWS_CHECK_CORNER) \
+	VIEWS_CHECK_TOLERANCE=$(VIEWS_CHECK_TOLERANCE)
+
+views-check: $(VIEWS_FILES)
+	for mode in $(VIEWS_MODES); do \
+		$(VIEWS_CHECK_ENV) VIEWS_CHECK=sdc VIEWS_CHECK_MODE=$$mode sta -no_init -threads $(VIEWS_THREADS) -exit \
+			scripts/check_views.tcl > $(VIEWS_WORK)/check_sdc_$$mode.log 2>&1 \
+			|| { tail -n 20 $(VIEWS_WORK)/check_sdc_$$mode.log; exit 1; }; \
+		grep '^check_views:' $(VIEWS_WORK)/check_sdc_$$mode.log; \
+	done
+	$(VIEWS_CHECK_ENV) VIEWS_CHECK=flat sta -no_init -threads $(VIEWS_THREADS) -exit scripts/check_views.tcl \
+		> $(VIEWS_WORK)/check_flat.log 2>&1 || { tail -n 30 $(VIEWS_WORK)/check_flat.log; exit 1; }
+	$(VIEWS_CHECK_ENV) VIEWS_CHECK=models sta -no_init -threads $(VIEWS_THREADS) -exit scripts/check_views.tcl \
+		> $(VIEWS_WORK)/check_models.log 2>&1 || { grep '^check_views:' $(VIEWS_WORK)/check_models.log | tail -n 30; tail -n 3 $(VIEWS_WORK)/check_models.log; exit 1; }
+	grep '^check_views:' $(VIEWS_WORK)/check_models.log
+
+views-clean:
+	rm -rf $(VIEWS_DIR) build/stamps/views.stamp
