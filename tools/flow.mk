@@ -30,7 +30,15 @@ FLOW_MAKE = $(MAKE) $(FLOW_MAKE_ARGS) OPENROAD_EXE=$(FLOW_PNR) CTS_ARGS="$(FLOW_
 # flow's results
 FLOW_OPENROAD_RUN = $(MAKE) $(FLOW_MAKE_ARGS) OPENROAD_EXE=$(shell command -v $(FLOW_OPENROAD)) run
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+# the flow's own make follows only dates from the netlist on, so a change in the
+# content of a hook, the settings or the constraints restarts it from the floorplan
+FLOW_SOURCES = $(filter-out flow/views_%,$(wildcard flow/*.tcl)) $(FLOW_CONFIG) tools/flow.mk \
+	$(FLOW_SDC) constraints/mipgen_func.sdc
+
+$(FLOW_WORK)/flow.stamp: FORCE
+	@scripts/stamp.sh $@ $(FLOW_SOURCES)
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_WORK)/flow.stamp
 	mkdir -p $(@D)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
