@@ -98,7 +98,7 @@ covers it.
      - An APB reset during an open commit changed the registers while the core copied
        them, giving a mix of old and default values or metastable active flops.
      - serious
-     - The core captures when req rises and confirms three cycles later. An APB reset
+     - The core captures when req rises and confirms four cycles later. An APB reset
        before confirmation drops the commit.
      - +test=apb_reset
    * - L3

@@ -346,9 +346,13 @@ follows.
 
 A commit is a four-phase handshake. req is synchronized into clk_core, and the core
 captures all target registers when it sees req rise. It confirms the capture only if
-req is still high three cycles later, because an APB reset drops req and the registers
-on the same pclk edge, and three cycles cover the two-flop synchronizer and the edge
-uncertainty. The target registers do not change while req is high. A confirmed capture
+req is still high four cycles later, because an APB reset drops req and the registers
+on the same pclk edge, and four cycles cover the two-flop synchronizer and the edge
+uncertainty. The confirmation then comes at least 5.33 ns after req rises, on the
+seventh clk_core edge, so it follows the completion of the APB write that raised req
+(one pclk period, 5 ns, after req rises), and a tile accepted before that completion
+keeps the old set. With three cycles the confirmation could come 4.45 ns after req
+rose, and a tile accepted up to 0.55 ns before the write completed took the new set. The target registers do not change while req is high. A confirmed capture
 becomes the active set for tiles admitted afterwards, sets the configured flag, and
 raises ack, which is synchronized back.
 

@@ -22,7 +22,7 @@ module mipgen_cfg_core (
 
   wire          req_sync;
   reg           req_seen_q;
-  reg  [1:0]    confirm_count_q;
+  reg  [2:0]    confirm_count_q;
   reg           ack_q;
   reg           need_config_q;
   reg           configured_q;
@@ -61,22 +61,24 @@ module mipgen_cfg_core (
   );
 
   assign capture = req_sync & ~req_seen_q;
-  assign confirm = req_sync & (confirm_count_q == 2'd3);
+  assign confirm = req_sync & (confirm_count_q == 3'd4);
 
-  // capture on the rise of req, confirm three cycles later while req stays high
+  // capture on the rise of req, confirm four cycles later while req stays high.
+  // The new set then lands at least 5.3 ns after req rises, after the APB write
+  // that raised req has completed, so a tile accepted before that keeps the old set.
   always @(posedge clk) begin
     if (!rst_n) begin
       req_seen_q <= 1'b0;
-      confirm_count_q <= 2'd0;
+      confirm_count_q <= 3'd0;
       ack_q <= 1'b0;
     end else begin
       req_seen_q <= req_sync;
       if (capture) begin
-        confirm_count_q <= 2'd1;
-      end else if (!req_sync || confirm_count_q == 2'd3) begin
-        confirm_count_q <= 2'd0;
-      end else if (confirm_count_q != 2'd0) begin
-        confirm_count_q <= confirm_count_q + 2'd1;
+        confirm_count_q <= 3'd1;
+      end else if (!req_sync || confirm_count_q == 3'd4) begin
+        confirm_count_q <= 3'd0;
+      end else if (confirm_count_q != 3'd0) begin
+        confirm_count_q <= confirm_count_q + 3'd1;
       end
       if (confirm) begin
         ack_q <= 1'b1;
