@@ -106,6 +106,7 @@ module mipgen_tb;
   bit trace = '0;
   longint ready_low_cycle = -1;
   realtime presetn_rise_time = 0.0;
+  realtime core_edge_time = 0.0;
   int failures = '0;
   longint cycle = '0;
   longint watchdog_cycles = 400000;
@@ -122,6 +123,7 @@ module mipgen_tb;
   endfunction
 
   always @(posedge clk_core) begin
+    core_edge_time = $realtime;
     cycle <= cycle + 1;
     // a tile takes twice as long at four lanes
     if (cycle >= watchdog_cycles * ((lanes == 4) ? 2 : 1)) begin
@@ -308,6 +310,7 @@ module mipgen_tb;
     beats_since_reset++;
     if (beat_index == 0) begin
       current.first_cycle = cycle;
+      current.first_time = $realtime;
       admit(current);
     end
     if (beat_index == (current.tlast_missing ? 127 : current.tlast_beat)) begin
@@ -675,6 +678,8 @@ module mipgen_tb;
   bit apb_result_aborted = '0;
   realtime apb_result_time = 0.0;
   int apb_phase = '0;
+  realtime apb_setup_time = 0.0;
+  int apb_setups = '0;
   int apb_waited = '0;
   logic [11:0] apb_address = '0;
 
@@ -690,6 +695,8 @@ module mipgen_tb;
           apb_paddr <= request.address;
           apb_pwdata <= request.write ? request.data : 32'h0;
           apb_address = request.address;
+          apb_setup_time = $realtime;
+          apb_setups++;
           apb_phase = 1;
         end
       end
@@ -1534,9 +1541,81 @@ module mipgen_tb;
 
     stop_stream();
     wait_drained();
+    for (int turn = 0; turn < 8; turn++) begin
+      commit_beside_tile(turn, 8);
+    end
     check_targets();
     check_counters();
     check_errors();
+  endtask
+
+  // a tile whose first beat is taken in the last clk_core cycle before the commit write
+  // completes must use the old set. The setup edge of the write is picked so that the
+  // turns spread the beat evenly over that cycle.
+  task automatic commit_beside_tile(int turn, int turns);
+    tile_c t;
+    realtime finish;
+    realtime lead;
+    realtime low;
+    realtime high;
+    int w;
+    int setups;
+    logic [31:0] data;
+    bit slave_error;
+    bit aborted;
+    program_target(5, 1'b1, (turn % 2 == 0) ? 2 : 4);
+    t = maker.make_tile(5, 0, 0, turn % 3, maker.random_pattern());
+
+    // the setup cycle starts at the next pclk edge, and the write completes three pclk periods later
+    low = (turn + 0.2) * period_ns / turns;
+    high = (turn + 0.8) * period_ns / turns;
+    forever begin
+      @(posedge pclk);
+      finish = $realtime + 4.0 * 5.0;
+      lead = finish - core_edge_time;
+      lead = lead - $floor(lead / period_ns) * period_ns;
+      if (lead > low && lead < high) begin
+        break;
+      end
+    end
+    #0.1;
+    open_window();
+    w = window;
+    setups = apb_setups;
+    apb_queue(1'b1, ADDR_CTRL, 32'h1);
+    wait (apb_setups != setups);
+    finish = apb_setup_time + 3.0 * 5.0;
+
+    // the driver raises tile_tvalid at the next clk_core edge and the beat is taken at the one after
+    forever begin
+      @(posedge clk_core);
+      if ($realtime + 3.0 * period_ns > finish - 0.001) begin
+        break;
+      end
+    end
+    #0.1;
+    push_tile(t);
+    apb_wait(data, slave_error, aborted);
+    if (aborted || slave_error) begin
+      fail($sformatf("commit write %0d: aborted %0d pslverr %0d", turn, aborted, slave_error));
+    end
+    lead = apb_result_time - t.first_time;
+    $display("bench: commit %0d: tile first beat taken %0.3f ns before the commit write completed", turn, lead);
+    if (lead < low - 0.002 || lead > high + 0.002) begin
+      fail($sformatf("commit %0d: the tile's first beat was taken %0.3f ns before the write completed, not %0.3f to %0.3f ns",
+                     turn, lead, low, high));
+    end
+    wait_commit_closed(1'b1);
+    wait_drained();
+    if (!window_result.exists(w)) begin
+      fail($sformatf("commit %0d: the set used by the tile was not seen", turn));
+    end else if (window_result[w] != 1) begin
+      fail($sformatf("commit %0d: the tile taken %0.3f ns before the commit write completed used the new set (last level %0d, not %0d)",
+                     turn, lead, next_setting[5].last_level, active_setting[5].last_level));
+    end
+    close_window(1'b1);
+    send_tile(5, 0, 0, FORMAT_RGBA8_UNORM);
+    wait_drained();
   endtask
 
   // a target write right after a commit write: refused while the commit is open, taken once it closed
@@ -1633,10 +1712,56 @@ module mipgen_tb;
     end
     wait_drained();
     check_errors();
+
+    // tlast errors after the first beat on targets 4 to 7, among error-free surfaces of
+    // targets 0 to 3: only the target of the bad tile loses levels 6 and up, until its next (0,0)
+    for (int y = 0; y < 2; y++) begin
+      for (int x = 0; x < 4; x++) begin
+        for (int target = 0; target < 8; target++) begin
+          int format;
+          format = (target + x) % 3;
+          if (target == 4 && x == 1 && y == 0) begin
+            send_framed(target, x, y, format, 40, 1'b0, 0);
+          end else if (target == 5 && x == 2 && y == 0) begin
+            send_framed(target, x, y, format, 127, 1'b1, 3);
+          end else if (target == 6 && x == 1 && y == 0) begin
+            send_framed(target, x, y, format, 1, 1'b0, 0);
+          end else if (target == 7 && x == 0 && y == 1) begin
+            send_framed(target, x, y, format, 100, 1'b0, 0);
+          end else begin
+            send_tile(target, x, y, format);
+          end
+        end
+      end
+    end
+    wait_drained();
+    check_errors();
+    for (int y = 0; y < 2; y++) begin
+      for (int x = 0; x < 2; x++) begin
+        for (int target = 0; target < 8; target++) begin
+          send_tile(target, x, y, FORMAT_RGBA8_SRGB);
+        end
+      end
+    end
+    wait_drained();
+
+    // one-beat error tiles right behind error-free tiles, whose cross-tile update is still
+    // running when the short tile ends; the extra full tile puts them on either staging memory
+    for (int i = 0; i < 8; i++) begin
+      send_tile(2, i % 4, i / 4, FORMAT_RGBA8_UNORM);
+      if (i == 3) begin
+        continue;
+      end
+      send_framed(3, 0, 0, FORMAT_RGBA8_SRGB, 0, 1'b0, 0);
+    end
+    wait_drained();
+    check_errors();
+    check_counters();
   endtask
 
   task automatic test_encode();
     int formats [3] = '{FORMAT_RGBA8_UNORM, FORMAT_RGBA8_SRGB, FORMAT_RGB10A2_UNORM};
+    int levels [4];
     watchdog_cycles = 150000;
     $display("bench: %0d sRGB code pairs have an exact midpoint", maker.srgb_pairs.size());
     bring_up();
@@ -1672,6 +1797,39 @@ module mipgen_tb;
         push_tile(t);
       end
     end
+
+    // every sRGB code boundary from both sides, on every color channel at levels 1 to 3,
+    // on a surface big enough for levels 6 and 7
+    maker.prepare_boundaries();
+    levels = '{0, 0, 0, 0};
+    for (int y = 0; y < 4; y++) begin
+      for (int x = 0; x < 8; x++) begin
+        tile_c t;
+        t = maker.boundary_tile(7, x, y, 16 * (8 * y + x));
+        for (int block = 0; block < 16; block++) begin
+          for (int c = 0; c < 3; c++) begin
+            int slot;
+            int level;
+            int code;
+            slot = (16 * (8 * y + x) + block + 170 * c) % maker.boundary_values.size();
+            level = maker.boundary_level[block][c];
+            levels[level]++;
+            code = (slot + 1) / 2;
+            if (level == 0) begin
+              fail($sformatf("no sRGB texels found for the linear value %0d", maker.boundary_values[slot]));
+            end else if (t.level_out[level_base(3) + (block / 4) * 4 + block % 4][8 * c +: 8] != 8'(code) ||
+                         (level <= 2 && t.level_out[level_base(2) + (block / 4) * 16 + (block % 4) * 2][8 * c +: 8] != 8'(code)) ||
+                         (level == 1 && t.level_out[level_base(1) + (block / 4) * 64 + (block % 4) * 4 + 1][8 * c +: 8] != 8'(code))) begin
+              fail($sformatf("boundary tile %0d,%0d block %0d channel %0d: the model does not give code %0d for value %0d",
+                             x, y, block, c, code, maker.boundary_values[slot]));
+            end
+          end
+        end
+        push_tile(t);
+      end
+    end
+    $display("bench: boundary sweep, %0d channel values from level 1, %0d from level 2, %0d from level 3 only",
+             levels[1], levels[2], levels[3]);
 
     // full scale, zero, a single spike and a ramp, in every format, with level 6 and 7
     for (int kind = 2; kind <= 5; kind++) begin

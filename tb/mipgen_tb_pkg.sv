@@ -69,6 +69,7 @@ package mipgen_tb_pkg;
     bit [1:0] format;
     bit [31:0] texel [1024];
     longint first_cycle;
+    realtime first_time;
     longint last_cycle;
     bit stall_reported;
 
@@ -292,6 +293,132 @@ package mipgen_tb_pkg;
         4: return (row == 5 && column == 17) ? top : 0;
         default: return (row * 32 + column + channel * 97) % (top + 1);
       endcase
+    endfunction
+
+    // sRGB codes whose linear sum over 4^level texels normalizes to one value, for the boundary sweep
+    int pair_of_sum [];
+    int boundary_values [$];
+
+    function void prepare_boundaries();
+      int sum;
+      pair_of_sum = new[131071];
+      foreach (pair_of_sum[i]) begin
+        pair_of_sum[i] = -1;
+      end
+      for (int a = 0; a < 256; a++) begin
+        for (int b = a; b < 256; b++) begin
+          sum = int'(srgb_decode(8'(a))) + int'(srgb_decode(8'(b)));
+          if (pair_of_sum[sum] < 0) begin
+            pair_of_sum[sum] = 256 * a + b;
+          end
+        end
+      end
+      // both sides of every code boundary: the last value of code n and the first of code n + 1
+      for (int n = 0; n < 255; n++) begin
+        boundary_values.push_back(int'(srgb_threshold(8'(n))) - 1);
+        boundary_values.push_back(int'(srgb_threshold(8'(n))));
+      end
+    endfunction
+
+    // four codes whose decoded sum lies in low..high
+    function bit four_codes(int low, int high, output int codes [4]);
+      int base;
+      int sum;
+      base = 0;
+      while (base < 255 && 4 * int'(srgb_decode(8'(base + 1))) <= (low + high) / 2) begin
+        base++;
+      end
+      for (int a = base; a >= 0; a--) begin
+        for (int b = base; b < 256; b++) begin
+          sum = int'(srgb_decode(8'(a))) + int'(srgb_decode(8'(b)));
+          if (sum > high) begin
+            break;
+          end
+          for (int rest = (low > sum) ? low - sum : 0; rest <= high - sum && rest < 131071; rest++) begin
+            if (pair_of_sum[rest] >= 0) begin
+              codes[0] = a;
+              codes[1] = b;
+              codes[2] = pair_of_sum[rest] / 256;
+              codes[3] = pair_of_sum[rest] % 256;
+              return 1'b1;
+            end
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // 4^level codes that give value at that level: all but four sit on the codes either side of it
+    function bit level_codes(int value, int level, output int codes [$]);
+      int count;
+      int high;
+      int tail [4];
+      int fixed;
+      int base;
+      count = 1 << (2 * level);
+      base = 0;
+      while (base < 255 && int'(srgb_decode(8'(base + 1))) <= value) begin
+        base++;
+      end
+      high = (base < 255) ? base + 1 : 255;
+      for (int low = base; low >= 0 && low > base - 6; low--) begin
+        for (int above = 0; above <= count - 4; above++) begin
+          fixed = above * int'(srgb_decode(8'(high))) + (count - 4 - above) * int'(srgb_decode(8'(low)));
+          if (count * value + count / 2 - 1 - fixed >= 0 &&
+              four_codes(count * value - count / 2 - fixed, count * value + count / 2 - 1 - fixed, tail)) begin
+            codes.delete();
+            for (int i = 0; i < count - 4; i++) begin
+              codes.push_back((i < above) ? high : low);
+            end
+            foreach (tail[i]) begin
+              codes.push_back(tail[i]);
+            end
+            return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // sRGB tile of sixteen 8 x 8 blocks; block b puts boundary value slot + b + 170 c on channel c,
+    // repeating the smallest pattern that reaches it, so levels 1 to 3 all carry the value where they can
+    int boundary_level [16][3];
+
+    function tile_c boundary_tile(int target, int x, int y, int slot);
+      tile_c t;
+      int codes [4];
+      int pattern [$];
+      int level;
+      int value;
+      t = new();
+      t.target = target;
+      t.x = x;
+      t.y = y;
+      t.format = FORMAT_RGBA8_SRGB;
+      for (int block = 0; block < 16; block++) begin
+        for (int c = 0; c < 3; c++) begin
+          value = boundary_values[(slot + block + 170 * c) % boundary_values.size()];
+          level = 0;
+          for (int k = 1; k <= 3 && level == 0; k++) begin
+            if (level_codes(value, k, pattern)) begin
+              level = k;
+            end
+          end
+          boundary_level[block][c] = level;
+          for (int i = 0; i < 64; i++) begin
+            int row;
+            int column;
+            int side;
+            row = (block / 4) * 8 + i / 8;
+            column = (block % 4) * 8 + i % 8;
+            side = 1 << level;
+            t.texel[row * 32 + column][8 * c +: 8] = (level == 0) ? 8'd0 : 8'(pattern[((i / 8) % side) * side + (i % 8) % side]);
+            t.texel[row * 32 + column][31:24] = 8'((row * 7 + column * 3) % 256);
+          end
+        end
+      end
+      t.predict_levels();
+      return t;
     endfunction
 
     function tile_c directed_tile(int target, int x, int y, int format, int kind);
