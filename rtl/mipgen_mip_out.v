@@ -24,7 +24,8 @@ module mipgen_mip_out (
   reg                ready_q;
   reg                out_valid_q;
   reg                skid_valid_q;
-  reg  [BEAT_W-1:0]  out_q;
+  reg  [BEAT_W-2:0]  out_q;
+  reg                out_last_q;
   reg  [BEAT_W-1:0]  skid_q;
   wire [BEAT_W-1:0]  in_beat;
   wire               in_fire;
@@ -68,7 +69,16 @@ module mipgen_mip_out (
   );
 
   always @(posedge out_clk) begin
-    out_q <= skid_valid_q ? skid_q : in_beat;
+    out_q <= skid_valid_q ? skid_q[BEAT_W-2:0] : in_beat[BEAT_W-2:0];
+  end
+
+  // tlast is a control output, so it is reset and never unknown
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      out_last_q <= 1'b0;
+    end else if (out_load) begin
+      out_last_q <= skid_valid_q ? skid_q[BEAT_W-1] : in_last;
+    end
   end
 
   // the skid entry follows the input while it is free
@@ -88,6 +98,6 @@ module mipgen_mip_out (
   assign mip_tdata = out_q[255:0];
   assign mip_tkeep = out_q[287:256];
   assign mip_tuser = out_q[314:288];
-  assign mip_tlast = out_q[315];
+  assign mip_tlast = out_last_q;
 
 endmodule
