@@ -1,6 +1,6 @@
 # running-sum loops of reduce: each level-4 and level-5 accumulator, its adder and
 # its restart/hold select, timed as a single-cycle register-to-register path at SS
-# usage: LOOP_DEF=layout.def [LOOP_SPEF=slow.spef] [LOOP_PROPAGATED=1] openroad -exit -no_init scripts/report_loops.tcl
+# usage: LOOP_DEF=layout.def [LOOP_SPEF=slow.spef] [LOOP_PROPAGATED=1] [LOOP_SDC=func.sdc] openroad -exit -no_init scripts/report_loops.tcl
 if { ![info exists ::env(LOOP_DEF)] || ![file readable $::env(LOOP_DEF)] } {
   puts "FAIL LOOP_DEF is not set to a readable file"
   exit 1
@@ -24,7 +24,11 @@ foreach flavor {L SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(LOOP_DEF)
-read_sdc [file join [file dirname [info script]] .. constraints mipgen_func.sdc]
+set sdc [file join [file dirname [info script]] .. constraints mipgen_func.sdc]
+if { [info exists ::env(LOOP_SDC)] } {
+  set sdc $::env(LOOP_SDC)
+}
+read_sdc $sdc
 if { [info exists ::env(LOOP_PROPAGATED)] && $::env(LOOP_PROPAGATED) } {
   set_propagated_clock [all_clocks]
 }
@@ -73,7 +77,6 @@ foreach {title name} $loops {
 
 # no exception may touch a loop: every exception of the functional constraints is
 # listed, and none may name reduce
-set sdc [file join [file dirname [info script]] .. constraints mipgen_func.sdc]
 set stream [open $sdc]
 set lines [split [read $stream] "\n"]
 close $stream

@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+# A faulty copy of a good netlist or DEF for the self-test of the layout checks:
+# usage derive_faults.py FAULT IN OUT, one fault of those listed in FAULTS
+import re
+import sys
+
+TIE = "fault_tie_low"
+
+
+def tie_enable(text, master, nth, what):
+    """Ties the SE pin of the nth instance of a master low."""
+    found = [match for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(([^;]*)\);", text, re.M)
+             if re.match(master, match.group(1)) and ".SE(" in match.group(3)]
+    if len(found) < nth:
+        raise SystemExit("FAIL fewer than %d %ss" % (nth, what))
+    match = found[nth - 1]
+    body = re.sub(r"\.SE\([^)]*\)", ".SE(%s)" % TIE, match.group(3))
+    start, end = match.span(3)
+    print("%s: SE of %s tied low" % (what, match.group(2)))
+    text = text[:start] + body + text[end:]
+    return add_before_end(text, "  wire %s;\n  TIELOx1_ASAP7_75t_L fault_tie_cell (.L(%s));\n" % (TIE, TIE))
+
+
+def add_before_end(text, lines):
+    index = text.rindex("endmodule")
+    return text[:index] + lines + text[index:]
+
+
+# in shift a scan flop with SE low takes its functional input, which the
+# structure trace does not look at, so only the simulation can see it
+def scan_enable(text):
+    return tie_enable(text, r"SDFH", 1000, "scan flop")
+
+
+def gate_enable(text):
+    return tie_enable(text, r"ICG", 1, "clock gate")
+
+
+# an SRAM output is X until the SRAM is first read
+def control_x(text):
+    drivers = re.findall(r"\.\w+\(tile_tready\)", text)
+    if len(drivers) != 1:
+        raise SystemExit("FAIL expected one pin on tile_tready, found %d" % len(drivers))
+    sram = re.search(r"fakeram7_64x256\s+(\\\S+|\w+)\s*\(\s*\.rd_out\(\{\s*(\\\S+|\w+)", text)
+    if not sram:
+        raise SystemExit("FAIL no staging SRAM output found")
+    text = text.replace(drivers[0], drivers[0].replace("(tile_tready)", "(fault_cut)"))
+    print("tile_tready: driven from %s rd_out, its own driver cut" % sram.group(1))
+    return add_before_end(text, "  wire fault_cut;\n  assign tile_tready = %s%s;\n" % (
+        sram.group(2), " " if sram.group(2).startswith("\\") else ""))
+
+
+def section(text, name):
+    match = re.search(r"^%s\s+(\d+)\s*;\n(.*?)^END %s" % (name, name), text, re.M | re.S)
+    if not match:
+        raise SystemExit("FAIL no %s section" % name)
+    return match
+
+
+def replace_section(text, match, name, entries):
+    body = "".join(entries)
+    count = sum(1 for entry in entries if entry.strip())
+    return text[:match.start()] + "%s %d ;\n%s" % (name, count, body) + text[match.end(2):]
+
+
+# the core is the rows' extent, so half the rows is half the core
+def core_rows(text):
+    rows = re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*$", text, re.M)
+    if not rows:
+        raise SystemExit("FAIL no ROW statements")
+    middle = (min(map(int, rows)) + max(map(int, rows))) // 2
+    kept = []
+    removed = 0
+    for line in text.split("\n"):
+        match = re.match(r"ROW \S+ \S+ -?\d+ (-?\d+) ", line)
+        if match and int(match.group(1)) > middle:
+            removed += 1
+            continue
+        kept.append(line)
+    print("rows: %d of %d removed" % (removed, len(rows)))
+    return "\n".join(kept)
+
+
+def components(text):
+    match = section(text, "COMPONENTS")
+    entries = re.findall(r"[^;]*;\n?", match.group(2))
+    return match, entries
+
+
+# twelve buffers before the clock pin of the register behind tile_tdata[0]
+def clock_delay(text):
+    component_match, component_entries = components(text)
+    masters = {}
+    location = {}
+    for entry in component_entries:
+        words = entry.split()
+        if len(words) > 2:
+            masters[words[1]] = words[2]
+            placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+            if placed:
+                location[words[1]] = placed.groups()
+
+    net_match = section(text, "NETS")
+    net_entries = re.findall(r"[^;]*;\n?", net_match.group(2))
+    pins_of = [re.findall(r"\( (\S+) (\S+) \)", entry) for entry in net_entries]
+
+    # the first register behind tile_tdata[0], through buffers
+    def net_with(inst, pin):
+        for index, pins in enumerate(pins_of):
+            if (inst, pin) in pins:
+                return index
+        return None
+
+    pending = [net_with("PIN", "tile_tdata[0]")]
+    flop = None
+    for _ in range(8):
+        following = []
+        for index in pending:
+            if index is None:
+                continue
+            for inst, pin in pins_of[index]:
+                master = masters.get(inst, "")
+                if master.startswith(("SDFH", "DFF")) and pin == "D" and flop is None:
+                    flop = inst
+                elif master.startswith(("BUF", "HB")) and pin == "A":
+                    following.append(net_with(inst, "Y"))
+        if flop is not None:
+            break
+        pending = following
+    if flop is None:
+        raise SystemExit("FAIL no register found behind tile_tdata[0]")
+    clock_index = net_with(flop, "CLK")
+    if clock_index is None:
+        raise SystemExit("FAIL no clock net on %s" % flop)
+
+    x, y = location.get(flop, ("0", "0"))
+    vt = masters[flop].rsplit("_", 1)[1]
+    count = 12
+    names = ["fault_clock_buffer_%d" % i for i in range(count)]
+    for name in names:
+        component_entries.append("    - %s BUFx2_ASAP7_75t_%s + PLACED ( %s %s ) N ;\n" % (name, vt, x, y))
+
+    net_entries[clock_index] = net_entries[clock_index].replace(
+        "( %s CLK )" % flop, "( %s A )" % names[0], 1)
+    for i in range(count):
+        load = "( %s A )" % names[i + 1] if i + 1 < count else "( %s CLK )" % flop
+        net_entries.append("    - fault_clock_net_%d ( %s Y ) %s + USE CLOCK ;\n" % (i, names[i], load))
+    print("clock: %d buffers before %s/CLK" % (count, flop))
+
+    text = replace_section(text, net_match, "NETS", net_entries)
+    component_match, _ = components(text)
+    return replace_section(text, component_match, "COMPONENTS", component_entries)
+
+
+# every other LVT logic cell made SLVT
+def slvt_share(text):
+    match, entries = components(text)
+    changed = 0
+    logic = 0
+    for index, entry in enumerate(entries):
+        words = entry.split()
+        if len(words) < 3 or re.match(r"(TAPCELL|FILLER|DECAP)", words[2]):
+            continue
+        if not words[2].endswith("_ASAP7_75t_L"):
+            continue
+        logic += 1
+        if logic % 2:
+            entries[index] = entry.replace(" %s " % words[2], " %sSL " % words[2][:-1], 1)
+            changed += 1
+    print("slvt: %d LVT cells renamed to SLVT" % changed)
+    return replace_section(text, match, "COMPONENTS", entries)
+
+
+# a supply wire on the first reserved M7 track
+def m7_track(text):
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    match = re.search(r"^(\s+- VDD .*?\n\s+\+ ROUTED [^\n]*\n)", section(text, "SPECIALNETS").group(2), re.M | re.S)
+    if not die or not match:
+        raise SystemExit("FAIL no DIEAREA or routed VDD")
+    x = int(die.group(1)) + 16
+    wire = "      NEW M7 32 ( %d %d ) ( %d %d )\n" % (x, int(die.group(2)), x, int(die.group(2)) + 20000)
+    print("m7: VDD wire on the reserved track at x %.3f um" % (x / 1000.0))
+    return text.replace(match.group(1), match.group(1) + wire, 1)
+
+
+# the clock 300 ps shorter, which no running sum can meet
+def loop_period(text):
+    text, count = re.subn(r"(create_clock -name clk_core -period )889\b", r"\g<1>589", text)
+    if count != 1:
+        raise SystemExit("FAIL no clk_core clock of 889 ps")
+    print("loops: clk_core at 589 ps")
+    return text
+
+
+# a multicycle path on the level-5 running sum
+def loop_exception(text):
+    print("loops: two-cycle path on u_reduce.l5_sum_q")
+    return text + "set_multicycle_path 2 -setup -to [get_cells u_reduce.l5_sum_q*]\n"
+
+
+FAULTS = {
+    "scan_enable": scan_enable,
+    "gate_enable": gate_enable,
+    "control_x": control_x,
+    "core_rows": core_rows,
+    "clock_delay": clock_delay,
+    "slvt_share": slvt_share,
+    "m7_track": m7_track,
+    "loop_period": loop_period,
+    "loop_exception": loop_exception,
+}
+
+
+def main():
+    if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:
+        raise SystemExit("FAIL usage: derive_faults.py %s IN OUT" % "|".join(FAULTS))
+    with open(sys.argv[2]) as handle:
+        text = handle.read()
+    with open(sys.argv[3], "w") as handle:
+        handle.write(FAULTS[sys.argv[1]](text))
+
+
+if __name__ == "__main__":
+    main()
