@@ -8,16 +8,22 @@ SHELL := /bin/bash
 include tools/synth.mk
 include tools/eqcheck.mk
 include tools/flow.mk
+include tools/views.mk
 include tools/ci.mk
+include tools/checks.mk
 
-.PHONY: help tables check-tables bench signoff signoff-fast checks ci clean
+.PHONY: help tables check-tables bench signoff signoff-fast checks checks-selftest ci clean
 
 help:
 	@echo "make ci            what continuous integration runs (README, Test)"
 	@echo "make synth         synthesis into build/synth"
 	@echo "make flow-place    floorplan, scan and placement into build/flow"
 	@echo "make flow-finish   clock tree, routing and GDS"
+	@echo "make views         hand-off views of the routed block into build/views"
+	@echo "make views-check   the views' timing models against flat timing"
 	@echo "make signoff       the whole flow and the sign-off command, then the project checks"
+	@echo "make checks        the project checks on the final layout (CHECK_LAYOUT=3_place: the placed one)"
+	@echo "make checks-selftest  each project check on a faulty copy of its input, where it must fail"
 	@echo "make tables        regenerate the sRGB tables from the reference model"
 
 tables:

@@ -1,0 +1,119 @@
+# project checks on the layout after sign-off: scan shift and reset simulations in
+# poppy, then the clock tree, SLVT and M7 scripts. They read the final results by
+# default; CHECK_LAYOUT=3_place runs them on the placed layout instead.
+CHECK_LAYOUT   ?= 6_final
+CHECK_DEF      ?= $(FLOW_RESULTS)/$(CHECK_LAYOUT).def
+CHECK_NETLIST  ?= $(FLOW_RESULTS)/$(CHECK_LAYOUT).v
+CHECK_SYNTH    ?= $(FLOW_RESULTS)/1_2_yosys.v
+CHECK_SDC      ?= constraints/mipgen_func.sdc
+# parasitics of the slow corner from sign-off; without them the clock tree
+# check estimates its own from placement and says so
+CHECK_SPEF     ?= $(wildcard build/signoff/mipgen/parasitics/SS.spef)
+CHECK_DIR      ?= build/checks/$(CHECK_LAYOUT)
+CHECK_THREADS  ?= 4
+CHECK_PYTHON   ?= python3
+CHECK_OPENROAD ?= openroad
+CHECK_SIM      ?= poppy
+
+# the kit's cell models renamed to the flavors in use, a run-time copy
+CHECK_CELLS := build/checks/cells.v
+CHECK_SIM_ARGS = --seed 1 -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+CHECK_MODELS := $(abspath model/fakeram_256x64.v model/fakeram7_64x256.v)
+CHECK_NAMES := scan reset clock-tree slvt m7 loops
+
+.PHONY: check-scan check-reset check-clock-tree check-slvt check-m7 check-loops checks-selftest
+
+$(CHECK_CELLS): scripts/cell_models.py
+	mkdir -p $(@D)
+	$(CHECK_PYTHON) scripts/cell_models.py $@
+
+# a gate-level testbench tb/mipgen_NAME_tb.sv on the netlist, in CHECK_DIR/NAME
+define check_sim
+	printf '%s\n' +incdir+$(abspath $(CHECK_DIR)/$(1)) $(abspath $(CHECK_CELLS)) $(CHECK_MODELS) \
+		$(abspath $(CHECK_NETLIST)) $(abspath tb/mipgen_$(1)_tb.sv) > $(CHECK_DIR)/$(1)/files.f
+	cd $(CHECK_DIR)/$(1) && $(CHECK_SIM) sim -f files.f --top mipgen_$(1)_tb $(CHECK_SIM_ARGS)
+endef
+
+check-scan: $(CHECK_CELLS)
+	rm -rf $(CHECK_DIR)/scan
+	mkdir -p $(CHECK_DIR)/scan
+	$(CHECK_PYTHON) scripts/scan_chains.py $(CHECK_NETLIST) $(CHECK_DIR)/scan/scan_chains.svh
+	$(CHECK_PYTHON) scripts/bench_ports.py $(CHECK_NETLIST) $(CHECK_DIR)/scan/mipgen_ports.svh
+	$(call check_sim,scan)
+
+check-reset: $(CHECK_CELLS)
+	rm -rf $(CHECK_DIR)/reset
+	mkdir -p $(CHECK_DIR)/reset
+	$(CHECK_PYTHON) scripts/bench_ports.py $(CHECK_NETLIST) $(CHECK_DIR)/reset/mipgen_ports.svh
+	$(call check_sim,reset)
+
+check-clock-tree:
+	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_SYNTH) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC) \
+		$(CHECK_OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/check_clock_tree.tcl
+
+check-slvt:
+	$(CHECK_PYTHON) scripts/check_slvt.py $(CHECK_DEF)
+
+check-m7:
+	$(CHECK_PYTHON) scripts/check_m7.py $(CHECK_DEF)
+
+# the running-sum loops at SS, with the built tree on the final layout
+check-loops:
+	LOOP_DEF=$(CHECK_DEF) LOOP_SDC=$(CHECK_SDC) $(if $(CHECK_SPEF),LOOP_SPEF=$(CHECK_SPEF)) \
+		LOOP_PROPAGATED=$(if $(filter 6_final,$(CHECK_LAYOUT)),1,0) \
+		$(CHECK_OPENROAD) -exit -no_init scripts/report_loops.tcl
+
+# every check, each with its own log; the last line counts them
+checks:
+	@mkdir -p $(CHECK_DIR)
+	@passed=0; failed=0; \
+	for name in $(CHECK_NAMES); do \
+	  echo "== $$name"; \
+	  if $(MAKE) --no-print-directory check-$$name > $(CHECK_DIR)/$$name.log 2>&1; then \
+	    passed=$$((passed + 1)); \
+	    grep -E '^(ok|info|PASSED|FAILED|chain +[0-9]+:|checked|scan shift|reset outputs|tile_tready rose|level-[45] running|report_loops|[0-9]+ (standard|scan|samples))' \
+	      $(CHECK_DIR)/$$name.log | tail -n 24; \
+	    echo "checks: $$name passed"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    grep -v -E '^\[(INFO|WARNING)' $(CHECK_DIR)/$$name.log | tail -n 30; \
+	    echo "checks: $$name FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Self-test: each check runs on a copy of its good input with one fault, derived
+# by scripts/derive_faults.py, and must fail there with the message given.
+# Arguments: fault, check, input variable, file, message (an extended regular
+# expression without commas).
+SELFTEST_DIR := build/checks/selftest
+
+define selftest_case
+	@$(CHECK_PYTHON) scripts/derive_faults.py $(1) $($(3)) $(SELFTEST_DIR)/$(4)
+	@if $(MAKE) --no-print-directory check-$(2) $(3)=$(abspath $(SELFTEST_DIR)/$(4)) CHECK_DIR=$(SELFTEST_DIR)/$(1) \
+	    > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+	  echo "selftest: $(1) passed check-$(2)"; echo fail >> $(SELFTEST_DIR)/verdicts; \
+	elif grep -E -m 3 '$(5)' $(SELFTEST_DIR)/$(1).log; then \
+	  echo "selftest: $(1) failed check-$(2), as it must"; echo pass >> $(SELFTEST_DIR)/verdicts; \
+	else \
+	  tail -n 20 $(SELFTEST_DIR)/$(1).log; \
+	  echo "selftest: $(1) failed check-$(2) without the expected message"; echo fail >> $(SELFTEST_DIR)/verdicts; \
+	fi
+endef
+
+checks-selftest:
+	rm -rf $(SELFTEST_DIR)
+	mkdir -p $(SELFTEST_DIR)
+	$(call selftest_case,scan_enable,scan,CHECK_NETLIST,scan_enable.v,^chain .*bits wrong +FAIL)
+	$(call selftest_case,gate_enable,scan,CHECK_NETLIST,gate_enable.v,^FAIL clock gate .* has SE from fault_tie_cell)
+	$(call selftest_case,control_x,reset,CHECK_NETLIST,control_x.v,^tile_tready: X or Z)
+	$(call selftest_case,core_rows,clock-tree,CHECK_DEF,core_rows.def,^FAIL utilization)
+	$(call selftest_case,clock_delay,clock-tree,CHECK_DEF,clock_delay.def,^FAIL clk_core port registers)
+	$(call selftest_case,slvt_share,slvt,CHECK_DEF,slvt_share.def,^FAILED: SLVT share)
+	$(call selftest_case,m7_track,m7,CHECK_DEF,m7_track.def,^FAIL M7.* (on a reserved track|from reserved track))
+	$(call selftest_case,loop_period,loops,CHECK_SDC,loop_period.sdc,^FAIL level-[45] running sums? miss by)
+	$(call selftest_case,loop_exception,loops,CHECK_SDC,loop_exception.sdc,^FAIL an exception names a running sum)
+	@passed=$$(grep -c '^pass' $(SELFTEST_DIR)/verdicts); failed=$$(grep -c '^fail' $(SELFTEST_DIR)/verdicts); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$passed -eq 9 ] && [ $$failed -eq 0 ]
