@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include tools/flow.mk
 include tools/views.mk
 include tools/ci.mk

@@ -28,7 +28,7 @@ run placement make --no-print-directory ci-placed
 run placed make --no-print-directory ci-placed-checks
 run floorplan make --no-print-directory ci-floorplan
 run early make --no-print-directory ci-early
-run equivalence make --no-print-directory ci-eqcheck
+run equivalence make --no-print-directory ci-equiv
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

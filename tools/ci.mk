@@ -4,7 +4,7 @@ CI_DIR := build/ci
 FLOW_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 FLOW_PLACED_V := $(FLOW_RESULTS)/3_place.v
 
-.PHONY: ci-function ci-placed ci-eqcheck ci-early ci-floorplan ci-placed-checks
+.PHONY: ci-function ci-placed ci-equiv ci-early ci-floorplan ci-placed-checks
 
 # testbench, coverage, mutants and the lock, on the RTL alone
 ci-function:
@@ -18,8 +18,8 @@ ci-placed: flow-place
 		|| { tail -n 20 $(FLOW_WORK)/write_placed.log; exit 1; }
 
 # the last netlist of the flow against the RTL, in functional mode
-ci-eqcheck: ci-placed
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FLOW_PLACED_V) EQ_SCAN=1
+ci-equiv: ci-placed
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(FLOW_PLACED_V) EQ_SCAN=1
 
 # constraints and taps in every mode and corner, on the placed layout
 ci-early: ci-placed

@@ -15,13 +15,13 @@ EQ_LIBS := $(foreach flavor,LVT SLVT RVT,\
 	$(EQ_LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz) \
 	$(EQ_LIB_DIR)/fakeram_256x64.lib $(EQ_LIB_DIR)/fakeram7_64x256.lib
 
-.PHONY: eqcheck
+.PHONY: equiv
 
 comma := ,
 space := $(subst x, ,x)
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs below it
-eqcheck: $(EQ_NETLIST)
+equiv: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top mipgen $(addprefix --lib ,$(EQ_LIBS)) \
