@@ -5,10 +5,9 @@ RIME-MIPGEN integration notes
 ``mipgen`` is a hard block for the tile store path of the GPU, one instance per path. It
 is a flat ASAP7 layout with eight SRAM macros inside, routed on M1 to M7 with its power
 grid on M8 and M9. It is built with L = 4 filter lanes and takes a tile in 256 clk_core
-cycles. The cell area of its synthesis gives a core of about 214.0 x 133.8 um and, with
-a margin of 1.08 um on every side, a die of about 216.2 x 135.9 um. The final outline is
-set by the placed run from the scan netlist, which is larger (*RIME-MIPGEN
-specification*, section Floorplan), and is fixed at RTL freeze. The ports, registers and
+cycles. Its outline is fixed at RTL freeze: a die of 224.856 x 141.480 um with a core
+of 222.696 x 139.320 um, 1.08 um inside it on every side (*RIME-MIPGEN
+specification*, section Floorplan). The ports, registers and
 their behaviour are specified in *RIME-MIPGEN interface*, and the internal design in
 *RIME-MIPGEN specification*.
 

@@ -478,15 +478,18 @@ standard-cell area of the scan netlist plus the macro area, over the core area.
      - 25.6%
    * - cell density in the area outside the macros
      - 38.2%
-   * - final core and die, from the scan netlist of the placed run
-     - set by the placed run
+   * - final core, from the scan netlist (9,406.8 um2 of cells)
+     - 222.70 x 139.32 um, 53.93%
+   * - final die, 1.08 um margin
+     - 224.86 x 141.48 um
 
 The floorplan script computes the outline itself from the netlist that it is given,
 and it counts every plain flop at the area of its scan replacement. The SDFH cell is
 0.073 um2 larger than the DFFHQN cell of the same drive, and the synthesis at L = 4 has
 15,045 flops, so the placed outline comes out larger than the derivation above, near
-221 x 138 um (estimate). The outline set by the placed run is the block's outline, and
-it is fixed at RTL freeze.
+221 x 138 um. The outline set by the placed run is the block's outline. It was fixed at
+RTL freeze, with the RTL of commit 47c4634, at a die of 224.856 x 141.480 um and a core
+of 222.696 x 139.320 um.
 
 Data flows from west to east. tile_in, unpack and decode fill the west third, with the
 lanes ordered along the edge as tile_tdata is. lane_sum and reduce sit in the middle,
@@ -779,3 +782,7 @@ Sign-off is ``signoff run signoff/mipgen.toml``. Project scripts cover what it d
 not: a scan shift simulation through every chain, a four-state simulation with no
 unknown control output after reset, the M7 reservation in the final DEF, utilization,
 skew and insertion delay, the SLVT share, and the floorplan and scan targets.
+
+The RTL is frozen at commit 47c4634, the RTL of the first layout to pass the whole
+sign-off run. A later RTL change needs a reason from a report, a review or a failing
+test, and its commit gives that reason.

@@ -86,3 +86,36 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 
      - 10,179
      - route_l4.rst
+   * - signoff-1
+     - 2d6dd88
+     - GDS, whole sign-off
+     - +16.6
+     - 0
+     - +6.9
+     - 
+     - 0 judged
+     - 
+     - 10,133
+     - signoff_l4.rst
+   * - signoff-2
+     - bc08701
+     - GDS, whole sign-off
+     - +39.3
+     - 0
+     - +7.7
+     - 
+     - 0 judged
+     - 
+     - 10,230
+     - signoff_l4.rst
+   * - signoff-3
+     - 47c4634
+     - GDS, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +7.2
+     - 
+     - 0 judged
+     - 62,232
+     - 10,082
+     - signoff_l4.rst

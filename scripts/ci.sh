@@ -29,6 +29,7 @@ run placed make --no-print-directory ci-placed-checks
 run floorplan make --no-print-directory ci-floorplan
 run early make --no-print-directory ci-early
 run equivalence make --no-print-directory ci-equiv
+run selftest make --no-print-directory checks-selftest CHECK_LAYOUT=3_place
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
