@@ -180,23 +180,28 @@ Views
      - build/views/mipgen.lef
      - outline, pins, supply straps, obstructions with the reserved M7 tracks open
    * - timing, slow
-     - build/views/mipgen_ss.lib
+     - build/views/mipgen_SS.lib
      - SS, 0.63 V, 100 C
    * - timing, typical
-     - build/views/mipgen_tt.lib
+     - build/views/mipgen_TT.lib
      - TT, 0.7 V, 25 C
    * - timing, fast
-     - build/views/mipgen_ff.lib
+     - build/views/mipgen_FF.lib
      - FF
    * - netlist
      - build/views/mipgen.v
      - routed netlist with scan, macros as instances
    * - parasitics
-     - build/views/mipgen.spef
-     - extracted from the routed layout
+     - build/views/mipgen_SS.spef, _TT, _FF
+     - extracted from the routed layout, one file for each timing view
    * - constraints
      - build/views/mipgen_func.sdc, build/views/mipgen_shift.sdc
      - the block's constraints for each mode
 
-The SRAM macros have a typical view only, so every timing view includes their timing
-with a 10% derate, and those arcs are estimates.
+Each timing view was written in a session with only its own corner loaded, from the
+functional constraints without set_driving_cell. Its setup and hold arcs include the
+block's 5% derate, and its clock-to-output arcs do not, so the top applies its own
+derate to them. The SRAM macros have a typical view only, so the arcs through them are
+estimates. Only the functional mode has timing views. The abstract blocks every layer
+that the block uses over its whole area, except that M7 is blocked in strips that
+leave 0.048 um open on each side of every reserved track.
