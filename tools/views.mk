@@ -35,7 +35,7 @@ endif
 # redone when the database, the scripts or the constraints change
 build/stamps/views.stamp: FORCE
 	@test -f $(VIEWS_DB) || { echo "views: $(VIEWS_DB) is missing, the flow has not reached $(VIEWS_STAGE)"; exit 1; }
-	@scripts/stamp.sh $@ $(VIEWS_DB) $(wildcard flow/views_*.tcl) scripts/drop_driving_cells.tcl \
+	@scripts/stamp.sh $@ $(VIEWS_DB) $(wildcard flow/views_*.tcl) scripts/drop_driving_cells.tcl scripts/lef_m7_open.py \
 		$(foreach mode,$(VIEWS_MODES),constraints/mipgen_$(mode).sdc)
 
 $(VIEWS_WORK)/mipgen_%_model.sdc: constraints/mipgen_%.sdc scripts/drop_driving_cells.tcl
@@ -51,9 +51,11 @@ $(VIEWS_DIR)/mipgen_%.lib $(VIEWS_DIR)/mipgen_%.spef: build/stamps/views.stamp $
 
 $(VIEWS_DIR)/mipgen.lef $(VIEWS_DIR)/mipgen.v &: build/stamps/views.stamp
 	mkdir -p $(VIEWS_WORK)
-	$(VIEWS_ENV) VIEWS_CORNER=$(firstword $(VIEWS_CORNERS)) VIEWS_LEF=$(VIEWS_DIR)/mipgen.lef VIEWS_NETLIST=$(VIEWS_DIR)/mipgen.v \
+	$(VIEWS_ENV) VIEWS_CORNER=$(firstword $(VIEWS_CORNERS)) VIEWS_LEF=$(VIEWS_WORK)/mipgen_blocked.lef VIEWS_NETLIST=$(VIEWS_DIR)/mipgen.v \
 		$(VIEWS_PNR) flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
 		|| { rm -f $(VIEWS_DIR)/mipgen.lef $(VIEWS_DIR)/mipgen.v; tail -n 30 $(VIEWS_WORK)/layout.log; exit 1; }
+	python3 scripts/lef_m7_open.py $(VIEWS_WORK)/mipgen_blocked.lef $(VIEWS_DIR)/mipgen.lef \
+		|| { rm -f $(VIEWS_DIR)/mipgen.lef $(VIEWS_DIR)/mipgen.v; exit 1; }
 
 $(VIEWS_DIR)/mipgen_%.sdc: build/stamps/views.stamp $(VIEWS_DIR)/mipgen_$(VIEWS_SDC_CORNER).spef
 	mkdir -p $(VIEWS_WORK)
