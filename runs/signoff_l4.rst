@@ -105,7 +105,8 @@ Other results
    * - DRC
      - no marker in a judged rule; 35,074 markers in 11 rules that stock blocks also
        break, which the command does not judge. The deck ran on 69 of the die's 345
-       windows, which the command draws.
+       windows, which the command draws. Three more draws on the same layout
+       (``--only drc --seed 2``, 3 and 4) also passed.
    * - LVS
      - 0 shorts, 0 of 64,665 nets open, 717 port labels. ASAP7 has no LVS deck, so
        the GDS's metal and vias were traced to the cells' pins, with the SRAMs as
