@@ -85,3 +85,8 @@ load_ff = 4
 figure = "tile_cycles_x_lanes"
 value = "bench_tile_cycles * bench_lanes"
 max = 1024
+
+# outline, fixed at RTL freeze: 1.6:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31813
