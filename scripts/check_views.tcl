@@ -1,12 +1,17 @@
-# the views in sta: VIEWS_CHECK=sdc reads one mode's written constraints on the
-# netlist, VIEWS_CHECK=flat saves flat slacks, and VIEWS_CHECK=models compares
-# the timing models with them
+# the views in sta, one mode (VIEWS_CHECK_MODE) at a time: VIEWS_CHECK=sdc reads
+# the mode's written constraints on the netlist, VIEWS_CHECK=flat saves flat
+# slacks, and VIEWS_CHECK=models compares the mode's timing models with them
 set views $::env(VIEWS_DIR)
 set platform $::env(VIEWS_PLATFORM)
 set corners $::env(VIEWS_CORNERS)
 set reference_corner $::env(VIEWS_CHECK_CORNER)
 set tolerance $::env(VIEWS_CHECK_TOLERANCE)
-set flat_table $views/work/flat_$reference_corner.txt
+set mode $::env(VIEWS_CHECK_MODE)
+set flat_table $views/work/flat_${mode}_$reference_corner.txt
+# the ports compared: the streams in the functional mode, the chains in shift
+set port_patterns [dict get {func {tile_* mip_*} shift {scan_in* scan_out*}} $mode]
+set output_pattern [dict get {func mip_* shift scan_out*} $mode]
+set input_pattern [dict get {func tile_* shift scan_in*} $mode]
 
 # {max_slack max_time min_slack min_time}: at an output the arrival, at an
 # input the latest and the earliest arrival that the port allows; - where
@@ -39,13 +44,13 @@ proc port_times {port args} {
 }
 
 proc stream_ports {} {
-  lsort -dictionary [lmap port [get_ports {tile_* mip_*}] { get_full_name $port }]
+  global port_patterns
+  lsort -dictionary [lmap port [get_ports $port_patterns] { get_full_name $port }]
 }
 
 # the written constraints name only objects of the netlist
 if {$::env(VIEWS_CHECK) eq "sdc"} {
   set corner $::env(VIEWS_SDC_CORNER)
-  set mode $::env(VIEWS_CHECK_MODE)
   source [file join [file dirname [info script]] .. flow views_libraries.tcl]
   read_verilog $views/mipgen.v
   link_design mipgen
@@ -78,7 +83,25 @@ if {$::env(VIEWS_CHECK) eq "flat"} {
   source [file join [file dirname [info script]] .. flow views_libraries.tcl]
   read_verilog $views/mipgen.v
   link_design mipgen
-  source $views/work/mipgen_func_model.sdc
+  source $views/work/mipgen_${mode}_model.sdc
+  # OpenSTA passes no clock edge through an ICG cell whose SE is held at 1, so
+  # with scan_en held at its port every register behind a clock gate would go
+  # untimed in shift. The flat reference holds SE at 1 on the scan flops alone
+  # and leaves the clock gates' SE free, which times the chains as the cells
+  # behave: a gate with SE at 1 passes every edge.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set held 0
+    foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+      set_case_analysis 1 [get_pins [get_full_name $cell]/SE]
+      incr held
+    }
+    if {!$held} {
+      puts "check_views: FAIL no scan flop found to hold SE at 1"
+      exit 1
+    }
+    puts "check_views: shift reference holds SE at 1 on $held scan flops, clock gates free"
+  }
   if {[scan $::env(VIEWS_STAGE) %d] >= 4} {
     set_propagated_clock [all_clocks]
   }
@@ -89,16 +112,16 @@ if {$::env(VIEWS_CHECK) eq "flat"} {
     puts $channel [list $name {*}[port_times [get_ports $name]]]
   }
   close $channel
-  puts "check_views: flat slacks of [llength [stream_ports]] ports at $corner in $flat_table"
+  puts "check_views: $mode flat slacks of [llength [stream_ports]] ports at $corner in $flat_table"
   exit 0
 }
 
 # every corner's model, read as sta reads a block
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $views/mipgen_$corner.lib
-  if {![llength [get_lib_cells -quiet mipgen_$corner/mipgen]]} {
-    puts "check_views: FAIL mipgen_$corner.lib has no cell mipgen"
+  read_liberty -corner $corner $views/mipgen_${mode}_$corner.lib
+  if {![llength [get_lib_cells -quiet mipgen_${mode}_$corner/mipgen]]} {
+    puts "check_views: FAIL mipgen_${mode}_$corner.lib has no cell mipgen"
     exit 1
   }
 }
@@ -129,9 +152,9 @@ link_design mipgen_wrapper
 set failures 0
 set bits [llength [get_ports *]]
 foreach corner $corners {
-  set pins [llength [lmap pin [get_lib_pins mipgen_$corner/mipgen/*] { if {[$pin is_bus]} continue; set pin }]]
+  set pins [llength [lmap pin [get_lib_pins mipgen_${mode}_$corner/mipgen/*] { if {[$pin is_bus]} continue; set pin }]]
   if {$pins != $bits} {
-    puts "check_views: FAIL mipgen_$corner.lib has $pins pins, the netlist $bits ports"
+    puts "check_views: FAIL mipgen_${mode}_$corner.lib has $pins pins, the netlist $bits ports"
     incr failures
   }
 }
@@ -143,7 +166,7 @@ if {[llength [get_pins block/*]] != $bits} {
 # The models' delay arcs carry no derate, which the constraints apply as to any
 # cell, while their setup and hold arcs carry it already. Clock-to-output counts
 # from the block's registers, and a propagated clock adds the tree inside.
-source $views/work/mipgen_func_model.sdc
+source $views/work/mipgen_${mode}_model.sdc
 if {[scan $::env(VIEWS_STAGE) %d] >= 4} {
   set_propagated_clock [all_clocks]
 }
@@ -199,8 +222,8 @@ if {!$compared} {
   puts "check_views: FAIL no port was compared"
   incr failures
 }
-puts [format "check_views: %d slacks at %s compared, largest difference %+.1f ps setup, %+.1f ps hold (limit %s)" \
-  $compared $reference_corner [dict get $largest max] [dict get $largest min] $tolerance]
+puts [format "check_views: %s, %d slacks at %s compared, largest difference %+.1f ps setup, %+.1f ps hold (limit %s)" \
+  $mode $compared $reference_corner [dict get $largest max] [dict get $largest min] $tolerance]
 
 # clock-to-output from slow to fast, corners listed slow first
 foreach name [stream_ports] {
@@ -230,21 +253,21 @@ proc worst_port {table pattern direction index order} {
   }
   lindex [lsort -real $order -index 1 $found] 0 0
 }
-set output [worst_port $flat mip_* output 1 -decreasing]
-set input [worst_port $flat tile_* input 0 -increasing]
+set output [worst_port $flat $output_pattern output 1 -decreasing]
+set input [worst_port $flat $input_pattern input 0 -increasing]
 foreach {name label} [list $output "clock-to-output" $input "latest arrival"] {
   lassign [dict get $flat $name] slack time
-  puts [format "check_views: %s %s, flat %s %.1f ps (slack %.1f)" $name $reference_corner $label $time $slack]
+  puts [format "check_views: %s %s %s, flat %s %.1f ps (slack %.1f)" $mode $name $reference_corner $label $time $slack]
   foreach corner $corners {
     lassign [dict get $model $corner $name] slack time
-    puts [format "check_views: %s %s, model %s %.1f ps (slack %.1f)" $name $corner $label $time $slack]
+    puts [format "check_views: %s %s %s, model %s %.1f ps (slack %.1f)" $mode $name $corner $label $time $slack]
   }
 }
 report_checks -to [get_ports $output] -corner $reference_corner -digits 1
 report_checks -from [get_ports $input] -corner $reference_corner -digits 1
 
 if {$failures} {
-  puts "check_views: FAIL, $failures problem(s)"
+  puts "check_views: FAIL, $mode, $failures problem(s)"
   exit 1
 }
-puts "check_views: pass"
+puts "check_views: $mode pass"
