@@ -17,8 +17,10 @@ VIEWS_ENV  = VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_FLAVORS="$(VIEWS_FLAVORS)" \
 VIEWS_PNR  = $(FLOW_PNR) -exit -threads $(VIEWS_THREADS)
 
 VIEWS_FILES = $(VIEWS_DIR)/mipgen.lef $(VIEWS_DIR)/mipgen.v \
-	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mipgen_$(corner).lib $(VIEWS_DIR)/mipgen_$(corner).spef) \
-	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/mipgen_$(mode).sdc)
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mipgen_$(corner).spef \
+	  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/mipgen_$(mode)_$(corner).lib)) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/mipgen_$(mode).sdc) \
+	$(VIEWS_DIR)/mipgen_running_sums.rpt $(VIEWS_DIR)/mipgen_m7.rpt
 # the flow writes GDS at its last stage only
 ifeq ($(VIEWS_STAGE),6_final)
 VIEWS_FILES += $(VIEWS_DIR)/mipgen.gds
@@ -41,13 +43,22 @@ build/stamps/views.stamp: FORCE
 $(VIEWS_WORK)/mipgen_%_model.sdc: constraints/mipgen_%.sdc scripts/drop_driving_cells.tcl
 	tclsh scripts/drop_driving_cells.tcl $< $@
 
-# one session a corner: with several loaded, every model took the slow clock-to-output
-$(VIEWS_DIR)/mipgen_%.lib $(VIEWS_DIR)/mipgen_%.spef: build/stamps/views.stamp $(VIEWS_WORK)/mipgen_func_model.sdc
+# one session a corner and mode: with several corners loaded, every model took
+# the slow clock-to-output. The functional session extracts the corner's SPEF,
+# and the shift session reads it.
+$(VIEWS_DIR)/mipgen_func_%.lib $(VIEWS_DIR)/mipgen_%.spef &: build/stamps/views.stamp $(VIEWS_WORK)/mipgen_func_model.sdc
 	mkdir -p $(VIEWS_WORK)
-	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/mipgen_func_model.sdc \
-		VIEWS_LIB=$(VIEWS_DIR)/mipgen_$*.lib VIEWS_SPEF=$(VIEWS_DIR)/mipgen_$*.spef \
-		$(VIEWS_PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
-		|| { rm -f $(VIEWS_DIR)/mipgen_$*.lib $(VIEWS_DIR)/mipgen_$*.spef; tail -n 30 $(VIEWS_WORK)/model_$*.log; exit 1; }
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/mipgen_func_model.sdc VIEWS_MODE=func \
+		VIEWS_LIB=$(VIEWS_DIR)/mipgen_func_$*.lib VIEWS_SPEF=$(VIEWS_DIR)/mipgen_$*.spef \
+		$(VIEWS_PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_func_$*.log 2>&1 \
+		|| { rm -f $(VIEWS_DIR)/mipgen_func_$*.lib $(VIEWS_DIR)/mipgen_$*.spef; tail -n 30 $(VIEWS_WORK)/model_func_$*.log; exit 1; }
+
+$(VIEWS_DIR)/mipgen_shift_%.lib: build/stamps/views.stamp $(VIEWS_WORK)/mipgen_shift_model.sdc $(VIEWS_DIR)/mipgen_%.spef
+	mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/mipgen_shift_model.sdc VIEWS_MODE=shift \
+		VIEWS_LIB=$@ VIEWS_SPEF=$(VIEWS_DIR)/mipgen_$*.spef VIEWS_SPEF_READ=1 \
+		$(VIEWS_PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_shift_$*.log 2>&1 \
+		|| { rm -f $@; tail -n 30 $(VIEWS_WORK)/model_shift_$*.log; exit 1; }
 
 $(VIEWS_DIR)/mipgen.lef $(VIEWS_DIR)/mipgen.v &: build/stamps/views.stamp
 	mkdir -p $(VIEWS_WORK)
@@ -68,6 +79,23 @@ $(VIEWS_DIR)/mipgen.gds: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
+# the two reports that the hand-off carries, from the project checks on the
+# layout of the views: the running-sum loops at SS with the views' extracted
+# SPEF, and the M7 reservation on the final DEF
+VIEWS_DEF = $(FLOW_RESULTS)/$(VIEWS_STAGE).def
+
+$(VIEWS_DIR)/mipgen_running_sums.rpt: build/stamps/views.stamp scripts/report_loops.tcl constraints/mipgen_func.sdc \
+		$(VIEWS_DIR)/mipgen_SS.spef
+	$(MAKE) --no-print-directory check-loops CHECK_DEF=$(VIEWS_DEF) CHECK_SPEF=$(VIEWS_DIR)/mipgen_SS.spef \
+		CHECK_LAYOUT=$(VIEWS_STAGE) > $@.log 2>&1 || { rm -f $@; tail -n 30 $@.log; exit 1; }
+	grep -v -E '^\[(INFO|WARNING) ' $@.log > $@
+	rm -f $@.log
+
+$(VIEWS_DIR)/mipgen_m7.rpt: build/stamps/views.stamp scripts/check_m7.py
+	$(MAKE) --no-print-directory check-m7 CHECK_DEF=$(VIEWS_DEF) > $@.log 2>&1 || { rm -f $@; tail -n 30 $@.log; exit 1; }
+	grep -v '^Warning: No mapping' $@.log > $@
+	rm -f $@.log
+
 # the written constraints on the netlist, and the models against flat timing of
 # the netlist and SPEF, in sta
 VIEWS_CHECK_CORNER    ?= SS
@@ -84,11 +112,16 @@ views-check: $(VIEWS_FILES)
 			|| { tail -n 20 $(VIEWS_WORK)/check_sdc_$$mode.log; exit 1; }; \
 		grep '^check_views:' $(VIEWS_WORK)/check_sdc_$$mode.log; \
 	done
-	$(VIEWS_CHECK_ENV) VIEWS_CHECK=flat sta -no_init -threads $(VIEWS_THREADS) -exit scripts/check_views.tcl \
-		> $(VIEWS_WORK)/check_flat.log 2>&1 || { tail -n 30 $(VIEWS_WORK)/check_flat.log; exit 1; }
-	$(VIEWS_CHECK_ENV) VIEWS_CHECK=models sta -no_init -threads $(VIEWS_THREADS) -exit scripts/check_views.tcl \
-		> $(VIEWS_WORK)/check_models.log 2>&1 || { grep '^check_views:' $(VIEWS_WORK)/check_models.log | tail -n 30; tail -n 3 $(VIEWS_WORK)/check_models.log; exit 1; }
-	grep '^check_views:' $(VIEWS_WORK)/check_models.log
+	for mode in $(VIEWS_MODES); do \
+		$(VIEWS_CHECK_ENV) VIEWS_CHECK=flat VIEWS_CHECK_MODE=$$mode sta -no_init -threads $(VIEWS_THREADS) -exit \
+			scripts/check_views.tcl > $(VIEWS_WORK)/check_flat_$$mode.log 2>&1 \
+			|| { tail -n 30 $(VIEWS_WORK)/check_flat_$$mode.log; exit 1; }; \
+		$(VIEWS_CHECK_ENV) VIEWS_CHECK=models VIEWS_CHECK_MODE=$$mode sta -no_init -threads $(VIEWS_THREADS) -exit \
+			scripts/check_views.tcl > $(VIEWS_WORK)/check_models_$$mode.log 2>&1 \
+			|| { grep '^check_views:' $(VIEWS_WORK)/check_models_$$mode.log | tail -n 30; \
+			     tail -n 3 $(VIEWS_WORK)/check_models_$$mode.log; exit 1; }; \
+		grep '^check_views:' $(VIEWS_WORK)/check_models_$$mode.log; \
+	done
 
 views-clean:
 	rm -rf $(VIEWS_DIR) build/stamps/views.stamp
