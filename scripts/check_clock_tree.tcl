@@ -1,4 +1,4 @@
-# utilization, clock skew and insertion delay of a layout at SS
+# outline, utilization, clock skew and insertion delay of a layout at SS
 # usage: CHECK_DEF=final.def CHECK_NETLIST=mipgen.v [CHECK_SPEF=slow.spef] CHECK_SDC=func.sdc
 #   openroad -exit -no_init scripts/check_clock_tree.tcl
 set failures 0
@@ -76,6 +76,24 @@ set utilization [expr { ($cell_area + $macro_area) / $core_area }]
 set line [format "utilization %.2f%%, planned 54%% within 0.5 (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
   [expr { 100 * $utilization }] $cell_area $macro_area $core_area]
 if { abs($utilization - 0.54) <= 0.005 } {
+  puts "ok   $line"
+} else {
+  puts "FAIL $line"
+  incr failures
+}
+
+# outline: the top reserves a 1.6:1 slot and floorplans the block by its die, so
+# the die, margins included, must be 1.6:1 within one site's width, and within
+# the outline goal of the specification
+set die [$block getDieArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set die_width [$die dx]
+set die_height [$die dy]
+set die_area [expr { double($die_width) * $die_height / ($dbu * $dbu) }]
+set line [format "die %.3f x %.3f um, aspect %.4f, %.1f um2; 1.6:1 within one site (%.3f um) and at most 31,813 um2" \
+  [expr { double($die_width) / $dbu }] [expr { double($die_height) / $dbu }] \
+  [expr { double($die_width) / $die_height }] $die_area [expr { double($site_width) / $dbu }]]
+if { abs($die_width - 1.6 * $die_height) <= $site_width && $die_area <= 31813.0 } {
   puts "ok   $line"
 } else {
   puts "FAIL $line"

@@ -85,8 +85,15 @@ expect {[setting MIN_CLK_ROUTING_LAYER] in {M1 M2 M3 M4 M5 M6 M7}} "clock layers
 # outline
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-expect {abs($core_width / $core_height - [setting MIPGEN_ASPECT]) < 0.01} \
-  [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height [expr { $core_width / $core_height }]]
+# the die, margins included, is the block's outline at the top: 1.6:1 within one
+# site's width
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+expect {abs([$die dx] - [setting MIPGEN_ASPECT] * [$die dy]) <= $site_width} \
+  [format "die %.3f x %.3f um, aspect %.4f; core %.3f x %.3f um" [um [$die dx]] [um [$die dy]] \
+    [expr { double([$die dx]) / [$die dy] }] $core_width $core_height]
+expect {abs([um [expr { [$core xMin] - [$die xMin] }]] - [setting CORE_MARGIN]) < 0.001 &&
+        abs([um [expr { [$die yMax] - [$core yMax] }]] - [setting CORE_MARGIN]) < 0.001} \
+  "core margin [setting CORE_MARGIN] um"
 expect {$core_width >= [setting MIPGEN_MIN_CORE_WIDTH]} [format "core width %.2f um" $core_width]
 
 # utilization by the plan: the netlist's cells with every plain flop as its scan

@@ -81,6 +81,19 @@ def core_rows(text):
     return "\n".join(kept)
 
 
+# the outline before the die was made 1.6:1: a 1.6:1 core with its margins,
+# 224.856 x 141.480 um, 1.589:1
+def old_outline(text):
+    match = re.search(r"^DIEAREA .*;$", text, re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not match or not units:
+        raise SystemExit("FAIL no DIEAREA or UNITS statement")
+    scale = int(units.group(1))
+    width, height = round(224.856 * scale), round(141.480 * scale)
+    print("die: %s replaced by ( 0 0 ) ( %d %d )" % (match.group(0), width, height))
+    return text[:match.start()] + "DIEAREA ( 0 0 ) ( %d %d ) ;" % (width, height) + text[match.end():]
+
+
 def components(text):
     match = section(text, "COMPONENTS")
     entries = re.findall(r"[^;]*;\n?", match.group(2))
@@ -203,6 +216,7 @@ FAULTS = {
     "gate_enable": gate_enable,
     "control_x": control_x,
     "core_rows": core_rows,
+    "old_outline": old_outline,
     "clock_delay": clock_delay,
     "slvt_share": slvt_share,
     "m7_track": m7_track,
