@@ -109,6 +109,7 @@ checks-selftest:
 	$(call selftest_case,gate_enable,scan,CHECK_NETLIST,gate_enable.v,^FAIL clock gate .* has SE from fault_tie_cell)
 	$(call selftest_case,control_x,reset,CHECK_NETLIST,control_x.v,^tile_tready: X or Z)
 	$(call selftest_case,core_rows,clock-tree,CHECK_DEF,core_rows.def,^FAIL utilization)
+	$(call selftest_case,old_outline,clock-tree,CHECK_DEF,old_outline.def,^FAIL die 224.856 x 141.480 um)
 	$(call selftest_case,clock_delay,clock-tree,CHECK_DEF,clock_delay.def,^FAIL clk_core port registers)
 	$(call selftest_case,slvt_share,slvt,CHECK_DEF,slvt_share.def,^FAILED: SLVT share)
 	$(call selftest_case,m7_track,m7,CHECK_DEF,m7_track.def,^FAIL M7.* (on a reserved track|from reserved track))
@@ -116,4 +117,4 @@ checks-selftest:
 	$(call selftest_case,loop_exception,loops,CHECK_SDC,loop_exception.sdc,^FAIL an exception names a running sum)
 	@passed=$$(grep -c '^pass' $(SELFTEST_DIR)/verdicts); failed=$$(grep -c '^fail' $(SELFTEST_DIR)/verdicts); \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$passed -eq 9 ] && [ $$failed -eq 0 ]
+	[ $$passed -eq 10 ] && [ $$failed -eq 0 ]
