@@ -21,17 +21,17 @@ def die_left(def_path):
     with open(def_path) as handle:
         text = handle.read(1 << 20)
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
-    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     if not units or not die:
         raise SystemExit("FAIL no UNITS or DIEAREA in %s" % def_path)
-    return int(units.group(1)), int(die.group(1))
+    return int(units.group(1)), int(die.group(1)), int(die.group(3))
 
 
 def main():
     if len(sys.argv) != 2 or not os.path.isfile(sys.argv[1]):
         raise SystemExit("FAIL usage: check_m7.py FINAL.def")
     def_path = sys.argv[1]
-    def_units, x0 = die_left(def_path)
+    def_units, x0, x1 = die_left(def_path)
     if def_units != 1000:
         raise SystemExit("FAIL expected 1000 DEF units a micron, found %d" % def_units)
 
@@ -96,6 +96,13 @@ def main():
 
     if shapes == 0:
         raise SystemExit("FAIL no M7 shapes read from %s" % def_path)
+    pitch = TRACK_PITCH * RESERVED_EVERY
+    reserved = (x1 - x0 - TRACK_OFFSET) // pitch + 1
+    print("layout: %s, die x %.3f to %.3f um" % (def_path, x0 / 1000.0, x1 / 1000.0))
+    print("reserved tracks: %d, at x = %.3f + %.3f + %.3f m um (every third M7 track)" % (
+        reserved, x0 / 1000.0, TRACK_OFFSET / 1000.0, pitch / 1000.0))
+    print("rule: each M7 shape a %.3f um wide rectangle centred on a free M7 track, "
+          "none within %.3f um of a reserved track's centre line" % (WIDTH / 1000.0, KEEP_OUT / 1000.0))
     for fault in faults[:20]:
         print("FAIL", fault)
     print("%s: %d M7 shapes, %d faults" % ("FAILED" if faults else "PASSED", shapes, len(faults)))

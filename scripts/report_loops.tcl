@@ -54,17 +54,42 @@ foreach {title name} $loops {
   }
   set worst ""
   set count 0
+  set untimed {}
+  set table {}
   foreach register $registers {
     set end_paths [find_timing_paths -to [get_pins -of_objects $register -filter "direction == input"] \
                      -from $registers -path_delay max]
+    # a loop with no path back to itself has been cut by an exception or a constant
+    if { [llength $end_paths] == 0 } {
+      lappend untimed [get_full_name $register]
+      continue
+    }
+    set register_worst ""
     foreach end_path $end_paths {
       incr count
       set slack [get_property $end_path slack]
+      if { $register_worst eq "" || $slack < $register_worst } {
+        set register_worst $slack
+      }
       if { $worst eq "" || $slack < $worst } {
         set worst $slack
         set worst_register [get_full_name $register]
       }
     }
+    lappend table [list [get_full_name $register] $register_worst]
+  }
+  if { [llength $untimed] } {
+    puts "FAIL $title: [llength $untimed] registers have no timed path from the loop, [lrange $untimed 0 3]"
+    incr failures
+  }
+  if { $worst eq "" } {
+    puts "FAIL $title: no loop path is timed"
+    incr failures
+    continue
+  }
+  # every loop, as its accumulator register bit, with its worst single-cycle slack
+  foreach entry [lsort -real -index 1 $table] {
+    puts [format "loop %-48s %8.1f ps" {*}$entry]
   }
   puts [format "%-24s %4d registers, worst slack %.1f ps at %s" $title [llength $registers] $worst $worst_register]
   if { $worst < 0 } {
@@ -94,4 +119,5 @@ if { $failures } {
   puts "report_loops: $failures failed"
   exit 1
 }
+puts "report_loops: no exception names a running sum, and every loop register has a timed path"
 puts "report_loops: every running-sum loop meets setup as a single-cycle path"
