@@ -119,3 +119,25 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 62,232
      - 10,082
      - signoff_l4.rst
+   * - signoff-4
+     - 47c4634
+     - GDS, whole sign-off, release bars, 1.6:1 die
+     - +49.9
+     - 0
+     - +7.6
+     - 
+     - 0 judged
+     - 62,799
+     - 10,154
+     - signoff_outline.rst
+   * - signoff-5
+     - 47c4634
+     - GDS, SIGNOFF PASS, recorded, 1.6:1 die
+     - +49.9
+     - 0
+     - +7.6
+     - 
+     - 0 judged
+     - 62,799
+     - 10,154
+     - signoff_outline.rst

@@ -1,17 +1,17 @@
 name,figure,value
 mipgen,bench_lanes,4
 mipgen,bench_tile_cycles,255.999
-mipgen,cell_area_um2,10082
-mipgen,core_area_um2,31026
-mipgen,die_area_um2,31812.6
+mipgen,cell_area_um2,10153.7
+mipgen,core_area_um2,30995.7
+mipgen,die_area_um2,31782.5
 mipgen,excepted_endpoints,1570
 mipgen,exceptions,20
-mipgen,hold_slack_ns,0.007217
+mipgen,hold_slack_ns,0.007588
 mipgen,max_delays_ns,15.889
 mipgen,period_ns,0.889
-mipgen,power_mw,68.3538
-mipgen,setup_slack_ns,0.025927
+mipgen,power_mw,68.6782
+mipgen,setup_slack_ns,0.049935
 mipgen,synth_cells,55214
 mipgen,tile_cycles_x_lanes,1023.99
 mipgen,timed_endpoints,62880
-mipgen,wire_length_um,421372
+mipgen,wire_length_um,415907
