@@ -5,49 +5,86 @@ RIME-MIPGEN integration notes
 ``mipgen`` is a hard block for the tile store path of the GPU, one instance per path. It
 is a flat ASAP7 layout with eight SRAM macros inside, routed on M1 to M7 with its power
 grid on M8 and M9. It is built with L = 4 filter lanes and takes a tile in 256 clk_core
-cycles. Its outline is fixed at RTL freeze: a die of 224.856 x 141.480 um with a core
-of 222.696 x 139.320 um, 1.08 um inside it on every side (*RIME-MIPGEN
-specification*, section Floorplan). The ports, registers and
-their behaviour are specified in *RIME-MIPGEN interface*, and the internal design in
-*RIME-MIPGEN specification*.
+cycles. The ports, registers and their behaviour are specified in *RIME-MIPGEN
+interface*, and the internal design in *RIME-MIPGEN specification*.
+
+Unless a figure names another run, it comes from run signoff-5 (the sign-off command
+with ``--record`` on the layout of the 1.6:1 outline, ``runs/signoff_outline.rst``) or
+from ``make views`` and ``make checks`` on that same layout.
+
+
+Outline
+=======
+
+The outline is the die boundary of the LEF and DEF, 1.6:1 with its margins, fixed
+with the RTL freeze (*RIME-MIPGEN specification*, section Floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - die
+     - 225.504 x 140.940 um, 31,782.5 um2, 1.6000:1 (outline goal: at most 31,813 um2)
+   * - core
+     - 223.344 x 138.780 um, 30,995.7 um2, 4,136 sites by 514 rows
+   * - margin
+     - 1.08 um between die and core on every side
+   * - utilization
+     - 53.98% (scan netlist cells 9,406.8 um2 and macros 7,325.6 um2 over the core);
+       56.7% with the tree, repair and hold buffers as built (sign-off placement)
 
 
 Placement
 =========
 
-The block is placed unmirrored (R0). Its x must be a multiple of 0.192 um, which is
-three M7 tracks, so that the M7 tracks that the block keeps free fall on the top's M7
-tracks. Its y should be a multiple of 0.192 um as well, so that the M4 pins on the west
-edge (0.048 um pitch) and the M6 pins on the east edge (0.064 um pitch) fall on the
-top's tracks. The tile buffer sits against the west edge and the store unit across a
-channel from the east edge.
+The block is placed unmirrored (R0). Its origin, the die's lower left corner, must lie
+on a grid of 0.192 um in x, which is three M7 tracks: the M7 tracks that the block
+keeps free are then the top's tracks x = 0.016 + 0.192m um from the origin, the phase
+with which the block was built. The origin's y should lie on the same 0.192 um grid,
+so that the M4 pins on the west edge (0.048 um pitch) and the M6 pins on the east edge
+(0.064 um pitch) fall on the top's tracks. The tile buffer sits against the west edge
+and the store unit across a channel from the east edge.
 
-.. list-table:: Pin sides
+.. list-table:: Pins by edge, as placed in the final DEF
    :header-rows: 1
-   :widths: 12 48 12 28
+   :widths: 10 44 8 8 30
 
    * - Edge
      - Ports
+     - Pins
      - Layer
      - Neighbour
    * - west
      - tile_tvalid, tile_tready, tile_tlast, tile_tdata, tile_tuser
+     - 276
      - M4
      - tile buffer, adjacent
    * - east
      - mip_tvalid, mip_tready, mip_tlast, mip_tdata, mip_tkeep, mip_tuser
+     - 318
      - M6
      - store unit, across a channel
    * - south
      - clk_core, pclk, rst_core_n, presetn, apb_*, scan_*
+     - 121
      - M5
      - clock and reset distribution, APB, test controller
    * - north
      - none
+     - 0
      -
      -
+   * - over the block
+     - VDD, VSS
+     - 123, 126
+     - M9
+     - the top's grid, from above
 
-The south pins are grouped around the middle of the edge, with clk_core at the centre.
+The west pins follow tile_tdata's bit order from south to north. The east pins lie
+over the staging SRAMs in the south-east corner. The south pins are grouped around the
+middle of the edge, with clk_core at the centre.
 
 
 M7 reservation
@@ -63,19 +100,27 @@ A wider top wire would need 0.072 um and does not fit. The top routes no other s
 over the block. The block's LEF leaves the reserved tracks open to the top's router.
 
 
-Supplies
-========
+Supplies and power
+==================
 
 The supply pins are the block's M9 straps, VDD and VSS, running north to south over
-the whole block. The top connects its grid to them from above. The LEF gives their
-positions.
+the whole block, 123 shapes of VDD and 126 of VSS. The top connects its grid to them
+from above. The LEF gives their positions.
 
 The block's static drop limit is 2% of the supply on each rail, 14 mV at the typical
-corner (0.7 V). This figure covers only the block's own drop, from its M9 pins to its
-cells and macros, and was analysed with 3 mW for each fakeram_256x64 and 4 mW for each
-fakeram7_64x256. In the chip the top's drop up to the block's M9 pins adds to it, so
-the chip-level limit is shared out between the levels. The top's grid must reach the
-block's pins with no more than the chip's limit less the block's 2%.
+corner (0.7 V). The block's own drop, from its M9 pins to its cells and macros with the
+pins as ideal supplies, is 0.57% on VDD (4.01 mV) and 0.56% on VSS (3.92 mV), with the
+workload's activity and the SRAMs at their budget of 3 mW for each fakeram_256x64 and
+4 mW for each fakeram7_64x256 (signoff-5, ir). In the chip the top's drop up to the
+block's M9 pins adds to it: the top's grid must reach the block's pins with no more
+than the chip's limit less the block's share, 0.6% of the supply, and no more than
+1.4% if the chip's limit is the block's 2%.
+
+Power on the workload test (+test=workload, every tile at full rate) at TT, 0.7 V,
+25 C is 68.68 mW: 35.37 mW internal, 6.18 mW switching and 1.13 mW leakage in the
+standard cells and the SRAMs' Liberty power, of which the SRAMs take 51.30 mW and the
+clock network 3.84 mW (signoff-5, power). The SRAM views are typical only, so the SRAM
+share is an estimate.
 
 
 Clocks and resets
@@ -106,8 +151,37 @@ Clocks and resets
 The two resets are independent, and each domain synchronizes its own. After a core
 reset the block accepts tiles only once the APB side has copied the setting into the
 core, so pclk must run and presetn must be released for the tile stream to start. The
-block's Liberty views carry its clock insertion delay, and the port budgets below
-count from the mean clock arrival at the block's registers.
+port budgets below count from the mean clock arrival at the block's registers.
+
+The block's clock insertion delay, as its Liberty views give it (min_clock_tree_path
+and max_clock_tree_path of each clock pin, rising, at the smallest input transition),
+and the mean arrival at the registers that sign-off measured:
+
+.. list-table:: Clock insertion delay, ps (make views and signoff-5, same layout)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - clk_core, view min to max
+     - pclk, view min to max
+     - mean arrival, clk_core / pclk
+   * - SS
+     - 175.7 to 260.1
+     - 85.3 to 95.4
+     - 251.3 / 114.1
+   * - TT
+     - 130.1 to 193.5
+     - 63.6 to 70.6
+     - 187.2 / 83.0
+   * - FF
+     - 104.1 to 156.1
+     - 51.3 to 56.8
+     - 151.2 / 65.2
+
+The two modes' views give the same insertion delay, because the clock tree is the
+same in both. The clk_core registers at the west and east ports lie within 8.5 ps of
+the mean arrival at SS (sign-off limit 44.45 ps; 8.8 ps in ``make checks``, limit
+30 ps).
 
 
 Port timing
@@ -152,56 +226,94 @@ Scan
 ====
 
 The block has 17 scan chains. Chain i runs from scan_in[i] to scan_out[i]. Chains 0
-to 15 are clocked by clk_core and chain 16 by pclk, so no chain crosses a clock
-domain and none holds a lockup latch. The test controller holds scan_mode at 1
-through the whole test and raises scan_en during shift, which runs at 100 MHz on both
-clocks. With scan_mode at 1 the reset synchronizers are bypassed. The
-scan flop of the kit has only an inverted output, so every chain inverts at every
-flop. The length and the polarity of each chain are reported by the scan stitching
-step.
+to 15 are clocked by clk_core and hold 926 flops each, chain 16 is clocked by pclk and
+holds 226, 15,042 scan flops in all; the four reset-synchronizer flops are not on a
+chain (``make flow-check-floorplan`` on the signoff-5 layout). No chain crosses a
+clock domain and none holds a lockup latch.
+
+The protocol: the test controller holds scan_mode at 1 through the whole test, which
+bypasses both reset synchronizers so that rst_core_n and presetn reach the flops
+straight from their ports, and keeps both resets released. It raises scan_en for
+shift, at most 100 MHz on both clocks, and lowers it for each capture pulse. Shift
+needs 926 clk_core cycles to load every chain. The kit's scan flop has only an
+inverted output, so every chain inverts at every flop: a chain of n flops delivers
+scan_in inverted n times at scan_out, so chains of 926 and 226 flops pass the loaded
+bit through unchanged, with each flop holding the complement of its neighbour's
+bit. ``make checks`` shifts a pattern through all 17 chains of the routed netlist
+(check scan).
 
 
 Views
 =====
 
-``make views`` builds the hand-off views of the signed-off layout into build/views/.
+``make views`` builds the hand-off views of the signed-off layout into build/views/,
+and ``make views-check`` checks them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 24 36 40
 
    * - View
      - File
-     - Content
+     - Built from
    * - layout
-     - build/views/mipgen.gds
-     - full layout with the SRAM macros merged
+     - mipgen.gds
+     - the routed layout, with the SRAM macros merged by the flow
    * - abstract
-     - build/views/mipgen.lef
-     - outline, pins, supply straps, obstructions with the reserved M7 tracks open
-   * - timing, slow
-     - build/views/mipgen_SS.lib
-     - SS, 0.63 V, 100 C
-   * - timing, typical
-     - build/views/mipgen_TT.lib
-     - TT, 0.7 V, 25 C
-   * - timing, fast
-     - build/views/mipgen_FF.lib
-     - FF
+     - mipgen.lef
+     - the routed database: outline, pins, supply straps, and every used layer blocked
+       over the block, with the M7 blockage opened over the reserved tracks
    * - netlist
-     - build/views/mipgen.v
-     - routed netlist with scan, macros as instances
+     - mipgen.v
+     - the routed database, with scan, macros as instances, without fill and taps
    * - parasitics
-     - build/views/mipgen_SS.spef, _TT, _FF
-     - extracted from the routed layout, one file for each timing view
+     - mipgen_SS.spef, mipgen_TT.spef, mipgen_FF.spef
+     - extraction of the routed layout with the platform's rules; one model, so the
+       three files hold the same extraction
+   * - timing, functional
+     - mipgen_func_SS.lib, mipgen_func_TT.lib, mipgen_func_FF.lib
+     - the functional constraints without set_driving_cell, one corner loaded
+   * - timing, scan shift
+     - mipgen_shift_SS.lib, mipgen_shift_TT.lib, mipgen_shift_FF.lib
+     - the shift constraints without set_driving_cell, one corner loaded
    * - constraints
-     - build/views/mipgen_func.sdc, build/views/mipgen_shift.sdc
-     - the block's constraints for each mode
+     - mipgen_func.sdc, mipgen_shift.sdc
+     - the block's constraints of each mode as applied, port budgets resolved at SS
+   * - running-sum report
+     - mipgen_running_sums.rpt
+     - every level-4 and level-5 running-sum loop at SS, single cycle, with the
+       extracted SPEF and 5% OCV, and the exception check
+   * - M7 report
+     - mipgen_m7.rpt
+     - every M7 shape of the final DEF against the reserved tracks
 
-Each timing view was written in a session with only its own corner loaded, from the
-functional constraints without set_driving_cell. Its setup and hold arcs include the
-block's 5% derate, and its clock-to-output arcs do not, so the top applies its own
-derate to them. The SRAM macros have a typical view only, so the arcs through them are
-estimates. Only the functional mode has timing views. The abstract blocks every layer
-that the block uses over its whole area, except that M7 is blocked in strips that
-leave 0.048 um open on each side of every reserved track.
+.. list-table:: Liberty corners
+   :header-rows: 1
+   :widths: 14 20 22 44
+
+   * - Corner
+     - Voltage
+     - Temperature
+     - Standard cells, SRAMs
+   * - SS
+     - 0.63 V
+     - 100 C
+     - SS libraries; SRAMs typical, with 10% derate in the constraints
+   * - TT
+     - 0.70 V
+     - 25 C
+     - TT libraries; SRAMs typical
+   * - FF
+     - 0.77 V
+     - 0 C
+     - FF libraries; SRAMs typical, with 10% derate in the constraints
+
+Each timing view was written in a session with only its own corner loaded, so the fast
+view carries the fast clock-to-output. Its setup and hold arcs include the block's 5%
+derate, and its delay arcs do not, so the top applies its own derate to them. In the
+shift views scan_en and scan_mode are held at 1 and have no arcs; the top holds them at
+1 too. The SRAM macros have a typical view only, so the arcs through them are
+estimates. ``make views-check`` compares each mode's models with flat timing of the
+netlist and SPEF at SS: 1,188 slacks of the stream ports within 0.6 ps (func) and 68
+slacks of the scan ports within 0.5 ps (shift), limit 5 ps, with clock-to-output
+falling from SS to FF in every model (``runs/signoff_outline.rst``).

@@ -457,8 +457,11 @@ lockup latch is needed. The SDFH cell has only QN, so the chains invert at every
 Floorplan
 =========
 
-The outline is a rectangle of 1.6:1, sized for 54% utilization. Utilization is the
-standard-cell area of the scan netlist plus the macro area, over the core area.
+The outline is a rectangle of 1.6:1, sized for 54% utilization. The outline is the
+die, margins included: the top reserves a 1.6:1 slot for the block and floorplans it
+by the die boundary of its LEF and DEF. Utilization is the standard-cell area of the
+scan netlist plus the macro area, over the core area. The core lies 1.08 um inside
+the die on every side.
 
 .. list-table:: Outline derived from the synthesis at L = 4
    :header-rows: 1
@@ -472,24 +475,62 @@ standard-cell area of the scan netlist plus the macro area, over the core area.
      - 7,326 um2
    * - core area, (8,136 + 7,326) / 0.54
      - 28,633 um2
-   * - core width and height at 1.6:1
+   * - core width and height near 1.6:1
      - 214.0 x 133.8 um
    * - macro share of the core
      - 25.6%
    * - cell density in the area outside the macros
      - 38.2%
-   * - final core, from the scan netlist (9,406.8 um2 of cells)
-     - 222.70 x 139.32 um, 53.93%
-   * - final die, 1.08 um margin
-     - 224.86 x 141.48 um
 
-The floorplan script computes the outline itself from the netlist that it is given,
-and it counts every plain flop at the area of its scan replacement. The SDFH cell is
-0.073 um2 larger than the DFFHQN cell of the same drive, and the synthesis at L = 4 has
-15,045 flops, so the placed outline comes out larger than the derivation above, near
-221 x 138 um. The outline set by the placed run is the block's outline. It was fixed at
-RTL freeze, with the RTL of commit 47c4634, at a die of 224.856 x 141.480 um and a core
-of 222.696 x 139.320 um.
+The floorplan script computes the final outline itself from the netlist that it is
+given, and it counts every plain flop at the area of its scan replacement. The SDFH
+cell is 0.073 um2 larger than the DFFHQN cell of the same drive, and the synthesis at
+L = 4 has 15,045 flops, so the final outline is larger than the derivation above. The
+script solves for the die height H with the margin m = 1.08 um and the aspect a = 1.6:
+
+   (a H - 2m) (H - 2m) = (cells + macros) / 0.54
+
+It then rounds the core height up to whole rows of 0.270 um, which keeps utilization
+at or below 54%, sets the die height to the core height plus 2m, and takes the core
+width as the whole number of 0.054 um sites nearest to a times the die height less 2m.
+It stops if the die is then more than one site from 1.6:1.
+
+.. list-table:: Final outline, from the scan netlist of the RTL freeze
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - standard cells of the scan netlist, flops as SDFH
+     - 9,406.8 um2
+   * - macros
+     - 7,325.6 um2
+   * - core area at 54%
+     - 30,985.6 um2
+   * - die height solved, core height rounded up to rows
+     - 140.92 um, 514 rows, 138.780 um
+   * - core width, 1.6 x 140.940 - 2.16 um in sites
+     - 4,136 sites, 223.344 um
+   * - core
+     - 223.344 x 138.780 um, 30,995.7 um2, 53.98%
+   * - die
+     - 225.504 x 140.940 um, 31,782.5 um2, 1.6000:1
+
+The outline is fixed with the RTL freeze (RTL of commit 47c4634): a die of
+225.504 x 140.940 um and a core of 223.344 x 138.780 um, within the outline goal of at
+most 31,813 um2 of die. An earlier revision applied 1.6:1 to the core and then added
+the margin, which gave a die of 224.856 x 141.480 um, 1.589:1. The layout checks hold
+the die to 1.6:1 within one site's width and fail on that earlier outline.
+
+.. figure:: images/mipgen_units.png
+   :width: 100%
+
+   The placed block (stage 3, the layout of run signoff-5), each unit in its own color
+   (``make images``, ``scripts/unit_image.py``). Synthesis is flat, so only registers
+   keep their unit's name; every other cell takes the unit of the nearest register
+   through the nets, and nets of more than 16 pins (clocks, resets, enables) are not
+   followed. Clock tree and scan-enable buffers are gray, and fill and tap cells are
+   left out.
 
 Data flows from west to east. tile_in, unpack and decode fill the west third, with the
 lanes ordered along the edge as tile_tdata is. lane_sum and reduce sit in the middle,
@@ -517,7 +558,8 @@ the synchronizers and all south pins sit near the middle of the south edge.
 Every macro has a 2 um halo. The channel in a pair is at least 14 um because narrower
 rows beside a macro get no tap cells. The staging column needs
 2 x (46.8 + 2 x 2) = 101.6 um of height, and the partial-sum row with its halos 46 um,
-so the two do not fit above each other in a 133.8 um core and must sit side by side.
+so the two do not fit above each other in a core of 133.8 um (138.78 um in the final
+outline) and must sit side by side.
 The core width must then hold both.
 
 .. list-table:: Minimum core width
@@ -597,7 +639,8 @@ signal pins.
 The 256-bit datapath runs west to east on the horizontal layers, and the 152-bit
 partial-sum paths run north into the macro row on M5 and M7. The core height of
 133.8 um gives 2,090 M6 tracks, and its width gives 3,344 M7 tracks, of which two
-thirds (2,229) are the block's own.
+thirds (2,229) are the block's own. On the final die of 225.504 um, 1,175 of the M7
+tracks are reserved (``make checks``, ``scripts/check_m7.py``).
 
 
 Power grid and layers
