@@ -39,6 +39,9 @@ if { [info exists ::env(LOOP_SPEF)] } {
   estimate_parasitics -placement
 }
 
+puts "report_loops: layout $::env(LOOP_DEF)"
+puts "report_loops: SS libraries, constraints $sdc with the timing derates they set, clocks [expr { [info exists ::env(LOOP_PROPAGATED)] && $::env(LOOP_PROPAGATED) ? "propagated" : "ideal" }], parasitics [expr { [info exists ::env(LOOP_SPEF)] ? $::env(LOOP_SPEF) : "estimated from placement" }]"
+
 # the loops
 set failures 0
 set loops {
