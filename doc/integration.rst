@@ -10,7 +10,9 @@ interface*, and the internal design in *RIME-MIPGEN specification*.
 
 Unless a figure names another run, it comes from run signoff-5 (the sign-off command
 with ``--record`` on the layout of the 1.6:1 outline, ``runs/signoff_outline.rst``) or
-from ``make views`` and ``make checks`` on that same layout.
+from ``make views`` and ``make checks`` on that same layout. Release 1.0 (run
+release-1.0, ``runs/release_1_0.rst``) rebuilt that layout from a clean clone and
+matched every recorded figure, and its views are byte for byte those described here.
 
 
 Outline

@@ -141,3 +141,14 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 62,799
      - 10,154
      - signoff_outline.rst
+   * - release-1.0
+     - 47c4634
+     - GDS, SIGNOFF PASS, release bars, from a clean clone
+     - +49.9
+     - 0
+     - +7.6
+     - 
+     - 0 judged
+     - 62,799
+     - 10,154
+     - release_1_0.rst
