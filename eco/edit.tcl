@@ -17,16 +17,22 @@ set handle [open $results/eco_released.txt w]
 puts $handle [join [dict keys $released] \n]
 close $handle
 
+# the layout keeps a register's bit brackets escaped, as its netlist reader
+# gave them, so new registers are named the same way
+proc db_name { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc new_inst { master_name name } {
   set master [[ord::get_db] findMaster $master_name]
   if { $master eq "NULL" } {
     utl::error FLW 1001 "no cell $master_name for $name"
   }
-  return [odb::dbInst_create [ord::get_db_block] $master $name]
+  return [odb::dbInst_create [ord::get_db_block] $master [db_name $name]]
 }
 
 proc find_inst { name } {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [db_name $name]]
   if { $inst eq "NULL" } {
     utl::error FLW 1002 "the released layout has no instance $name"
   }
