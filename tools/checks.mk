@@ -6,6 +6,9 @@ CHECK_DEF      ?= $(FLOW_RESULTS)/$(CHECK_LAYOUT).def
 CHECK_NETLIST  ?= $(FLOW_RESULTS)/$(CHECK_LAYOUT).v
 CHECK_SYNTH    ?= $(FLOW_RESULTS)/1_2_yosys.v
 CHECK_SDC      ?= constraints/mipgen_func.sdc
+# the gate-level testbenches and the SRAM models
+CHECK_TB       ?= tb
+CHECK_MODEL    ?= model
 # parasitics of the slow corner from sign-off; without them the clock tree
 # check estimates its own from placement and says so
 CHECK_SPEF     ?= $(wildcard build/signoff/mipgen/parasitics/SS.spef)
@@ -18,19 +21,19 @@ CHECK_SIM      ?= poppy
 # the kit's cell models renamed to the flavors in use, a run-time copy
 CHECK_CELLS := build/checks/cells.v
 CHECK_SIM_ARGS = --seed 1 -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
-CHECK_MODELS := $(abspath model/fakeram_256x64.v model/fakeram7_64x256.v)
+CHECK_MODELS = $(abspath $(CHECK_MODEL)/fakeram_256x64.v $(CHECK_MODEL)/fakeram7_64x256.v)
 CHECK_NAMES := scan reset clock-tree slvt m7 loops
 
-.PHONY: check-scan check-reset check-clock-tree check-slvt check-m7 check-loops checks-selftest
+.PHONY: check-scan check-reset check-clock-tree check-slvt check-m7 check-loops checks-selftest eco-checks
 
 $(CHECK_CELLS): scripts/cell_models.py
 	mkdir -p $(@D)
 	$(CHECK_PYTHON) scripts/cell_models.py $@
 
-# a gate-level testbench tb/mipgen_NAME_tb.sv on the netlist, in CHECK_DIR/NAME
+# a gate-level testbench CHECK_TB/mipgen_NAME_tb.sv on the netlist, in CHECK_DIR/NAME
 define check_sim
 	printf '%s\n' +incdir+$(abspath $(CHECK_DIR)/$(1)) $(abspath $(CHECK_CELLS)) $(CHECK_MODELS) \
-		$(abspath $(CHECK_NETLIST)) $(abspath tb/mipgen_$(1)_tb.sv) > $(CHECK_DIR)/$(1)/files.f
+		$(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_TB)/mipgen_$(1)_tb.sv) > $(CHECK_DIR)/$(1)/files.f
 	cd $(CHECK_DIR)/$(1) && $(CHECK_SIM) sim -f files.f --top mipgen_$(1)_tb $(CHECK_SIM_ARGS)
 endef
 
@@ -82,6 +85,16 @@ checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ECO 1: every check on the final ECO layout, with its own testbenches and
+# models and the slow-corner parasitics of its sign-off, which must exist
+ECO_CHECK_DIR  ?= $(ECO_DIR)/checks
+ECO_CHECK_SPEF ?= build/signoff/mipgen_eco1/parasitics/SS.spef
+
+eco-checks: $(ECO_SRC_DONE)
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_NETLIST=$(ECO_RESULTS)/6_final.v \
+		CHECK_SYNTH=$(ECO_SYNTH_DIR)/mipgen.v CHECK_SPEF=$(ECO_CHECK_SPEF) CHECK_DIR=$(ECO_CHECK_DIR) \
+		CHECK_TB=$(ECO_SRC)/tb CHECK_MODEL=$(ECO_SRC)/model
 
 # Self-test: each check runs on a copy of its good input with one fault, derived
 # by scripts/derive_faults.py, and must fail there with the message given.

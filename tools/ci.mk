@@ -1,14 +1,15 @@
 # continuous integration steps that call the tools directly; scripts/ci.sh runs them in order
 
 CI_DIR := build/ci
+CI_JOBS ?= 8
 FLOW_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 FLOW_PLACED_V := $(FLOW_RESULTS)/3_place.v
 
-.PHONY: ci-function ci-placed ci-equiv ci-early ci-floorplan ci-placed-checks
+.PHONY: ci-function ci-placed ci-equiv ci-early ci-floorplan ci-placed-checks ci-eco-function ci-eco-early
 
 # testbench, coverage, mutants and the lock, on the RTL alone
 ci-function:
-	signoff run signoff/mipgen.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
+	signoff run signoff/mipgen.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
 
 # the placed layout as DEF and its netlist with scan stitched, for the checks below
 ci-placed: flow-place
@@ -31,3 +32,11 @@ ci-floorplan: ci-placed
 
 ci-placed-checks: ci-placed
 	CHECK_DEF=$(FLOW_PLACED_DEF) $(FLOW_OPENROAD) -exit -no_init scripts/check_placed.tcl
+
+# ECO 1 on its patched sources, and its constraints on its synthesized netlist.
+# CI does not run the ECO layout, so the early check judges no taps there.
+ci-eco-function: eco-src
+	signoff run signoff/mipgen_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/eco1-function
+
+ci-eco-early: eco-synth
+	signoff run signoff/mipgen_eco1.toml --early $(ECO_SYNTH_DIR)/mipgen.v --out $(CI_DIR)/eco1-early

@@ -3,8 +3,10 @@
 
 EQ_NETLIST ?= build/synth/mipgen.v
 EQ_STAGES ?= build/synth/stages
+EQ_RTL ?= $(SYNTH_RTL)
 EQ_SCAN ?= 0
-EQ_DIR := build/eqcheck
+EQ_DIR ?= build/eqcheck
+EQ_THREADS ?= 8
 
 EQ_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS := $(foreach flavor,LVT SLVT RVT,\
@@ -15,7 +17,7 @@ EQ_LIBS := $(foreach flavor,LVT SLVT RVT,\
 	$(EQ_LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz) \
 	$(EQ_LIB_DIR)/fakeram_256x64.lib $(EQ_LIB_DIR)/fakeram7_64x256.lib
 
-.PHONY: equiv
+.PHONY: equiv eco-equiv
 
 comma := ,
 space := $(subst x, ,x)
@@ -26,7 +28,7 @@ equiv: $(EQ_NETLIST)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top mipgen $(addprefix --lib ,$(EQ_LIBS)) \
 		$(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) \
-		--findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(SYNTH_RTL) > $(EQ_DIR)/ref.log 2>&1 \
+		--findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(EQ_RTL) > $(EQ_DIR)/ref.log 2>&1 \
 		|| { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
 	$(if $(filter 1,$(EQ_SCAN)),python3 tools/remove_port.py scan_out,cat) < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
@@ -43,8 +45,19 @@ equiv: $(EQ_NETLIST)
 	  echo "control_rule: off"; \
 	  $(if $(filter 1,$(EQ_SCAN)),echo "constants: {scan_en: 0}";) \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: 8"; \
+	  echo "threads: $(EQ_THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; } > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 		status=$$?; tail -n 15 eqcheck.log; exit $$status
+
+# ECO 1: its synthesized netlist against the patched RTL, or with
+# ECO_EQ_LAYOUT=6_final (or a stage of the ECO flow) that stage's netlist, whose
+# scan chains are stitched
+ECO_EQ_LAYOUT ?= synth
+ECO_EQ_ARGS = $(if $(filter synth,$(ECO_EQ_LAYOUT)),\
+	EQ_NETLIST=$(ECO_SYNTH_DIR)/mipgen.v EQ_DIR=$(ECO_DIR)/eqcheck,\
+	EQ_NETLIST=$(ECO_RESULTS)/$(ECO_EQ_LAYOUT).v EQ_DIR=$(ECO_DIR)/eqcheck-$(ECO_EQ_LAYOUT) EQ_SCAN=1)
+
+eco-equiv: $(ECO_SYNTH_DIR)/mipgen.v
+	$(MAKE) --no-print-directory equiv $(ECO_EQ_ARGS) EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_RTL="$(ECO_RTL)"

@@ -1,5 +1,7 @@
 # hand-off views of the block, each written by laypnr from the flow's database
 VIEWS_DIR      ?= build/views
+VIEWS_RESULTS  ?= $(FLOW_RESULTS)
+VIEWS_STAMP    ?= build/stamps/views.stamp
 VIEWS_STAGE    ?= 6_final
 VIEWS_THREADS  ?= 4
 VIEWS_CORNERS  ?= SS TT FF
@@ -11,7 +13,7 @@ VIEWS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 VIEWS_SDC_CORNER ?= SS
 
 VIEWS_WORK = $(VIEWS_DIR)/work
-VIEWS_DB   = $(FLOW_RESULTS)/$(VIEWS_STAGE).odb
+VIEWS_DB   = $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb
 VIEWS_ENV  = VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_FLAVORS="$(VIEWS_FLAVORS)" \
 	VIEWS_MACROS="$(VIEWS_MACROS)" VIEWS_DB=$(VIEWS_DB)
 VIEWS_PNR  = $(FLOW_PNR) -exit -threads $(VIEWS_THREADS)
@@ -26,7 +28,7 @@ ifeq ($(VIEWS_STAGE),6_final)
 VIEWS_FILES += $(VIEWS_DIR)/mipgen.gds
 endif
 
-.PHONY: views views-check views-clean
+.PHONY: views views-check views-clean eco-views eco-views-check
 
 views: $(VIEWS_FILES)
 ifneq ($(VIEWS_STAGE),6_final)
@@ -35,7 +37,7 @@ endif
 	@ls -l $(VIEWS_FILES)
 
 # redone when the database, the scripts or the constraints change
-build/stamps/views.stamp: FORCE
+$(VIEWS_STAMP): FORCE
 	@test -f $(VIEWS_DB) || { echo "views: $(VIEWS_DB) is missing, the flow has not reached $(VIEWS_STAGE)"; exit 1; }
 	@scripts/stamp.sh $@ $(VIEWS_DB) $(wildcard flow/views_*.tcl) scripts/drop_driving_cells.tcl scripts/lef_m7_open.py \
 		$(foreach mode,$(VIEWS_MODES),constraints/mipgen_$(mode).sdc)
@@ -46,21 +48,21 @@ $(VIEWS_WORK)/mipgen_%_model.sdc: constraints/mipgen_%.sdc scripts/drop_driving_
 # one session a corner and mode: with several corners loaded, every model took
 # the slow clock-to-output. The functional session extracts the corner's SPEF,
 # and the shift session reads it.
-$(VIEWS_DIR)/mipgen_func_%.lib $(VIEWS_DIR)/mipgen_%.spef &: build/stamps/views.stamp $(VIEWS_WORK)/mipgen_func_model.sdc
+$(VIEWS_DIR)/mipgen_func_%.lib $(VIEWS_DIR)/mipgen_%.spef &: $(VIEWS_STAMP) $(VIEWS_WORK)/mipgen_func_model.sdc
 	mkdir -p $(VIEWS_WORK)
 	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/mipgen_func_model.sdc VIEWS_MODE=func \
 		VIEWS_LIB=$(VIEWS_DIR)/mipgen_func_$*.lib VIEWS_SPEF=$(VIEWS_DIR)/mipgen_$*.spef \
 		$(VIEWS_PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_func_$*.log 2>&1 \
 		|| { rm -f $(VIEWS_DIR)/mipgen_func_$*.lib $(VIEWS_DIR)/mipgen_$*.spef; tail -n 30 $(VIEWS_WORK)/model_func_$*.log; exit 1; }
 
-$(VIEWS_DIR)/mipgen_shift_%.lib: build/stamps/views.stamp $(VIEWS_WORK)/mipgen_shift_model.sdc $(VIEWS_DIR)/mipgen_%.spef
+$(VIEWS_DIR)/mipgen_shift_%.lib: $(VIEWS_STAMP) $(VIEWS_WORK)/mipgen_shift_model.sdc $(VIEWS_DIR)/mipgen_%.spef
 	mkdir -p $(VIEWS_WORK)
 	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/mipgen_shift_model.sdc VIEWS_MODE=shift \
 		VIEWS_LIB=$@ VIEWS_SPEF=$(VIEWS_DIR)/mipgen_$*.spef VIEWS_SPEF_READ=1 \
 		$(VIEWS_PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_shift_$*.log 2>&1 \
 		|| { rm -f $@; tail -n 30 $(VIEWS_WORK)/model_shift_$*.log; exit 1; }
 
-$(VIEWS_DIR)/mipgen.lef $(VIEWS_DIR)/mipgen.v &: build/stamps/views.stamp
+$(VIEWS_DIR)/mipgen.lef $(VIEWS_DIR)/mipgen.v &: $(VIEWS_STAMP)
 	mkdir -p $(VIEWS_WORK)
 	$(VIEWS_ENV) VIEWS_CORNER=$(firstword $(VIEWS_CORNERS)) VIEWS_LEF=$(VIEWS_WORK)/mipgen_blocked.lef VIEWS_NETLIST=$(VIEWS_DIR)/mipgen.v \
 		$(VIEWS_PNR) flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
@@ -68,30 +70,30 @@ $(VIEWS_DIR)/mipgen.lef $(VIEWS_DIR)/mipgen.v &: build/stamps/views.stamp
 	python3 scripts/lef_m7_open.py $(VIEWS_WORK)/mipgen_blocked.lef $(VIEWS_DIR)/mipgen.lef \
 		|| { rm -f $(VIEWS_DIR)/mipgen.lef $(VIEWS_DIR)/mipgen.v; exit 1; }
 
-$(VIEWS_DIR)/mipgen_%.sdc: build/stamps/views.stamp $(VIEWS_DIR)/mipgen_$(VIEWS_SDC_CORNER).spef
+$(VIEWS_DIR)/mipgen_%.sdc: $(VIEWS_STAMP) $(VIEWS_DIR)/mipgen_$(VIEWS_SDC_CORNER).spef
 	mkdir -p $(VIEWS_WORK)
 	$(VIEWS_ENV) VIEWS_CORNER=$(VIEWS_SDC_CORNER) VIEWS_SPEF=$(VIEWS_DIR)/mipgen_$(VIEWS_SDC_CORNER).spef \
 		VIEWS_SDC=constraints/mipgen_$*.sdc VIEWS_SDC_OUT=$@ \
 		$(VIEWS_PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
 		|| { rm -f $@; tail -n 30 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
 
-$(VIEWS_DIR)/mipgen.gds: $(FLOW_RESULTS)/6_final.gds
+$(VIEWS_DIR)/mipgen.gds: $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 # the two reports that the hand-off carries, from the project checks on the
 # layout of the views: the running-sum loops at SS with the views' extracted
 # SPEF, and the M7 reservation on the final DEF
-VIEWS_DEF = $(FLOW_RESULTS)/$(VIEWS_STAGE).def
+VIEWS_DEF = $(VIEWS_RESULTS)/$(VIEWS_STAGE).def
 
-$(VIEWS_DIR)/mipgen_running_sums.rpt: build/stamps/views.stamp scripts/report_loops.tcl constraints/mipgen_func.sdc \
+$(VIEWS_DIR)/mipgen_running_sums.rpt: $(VIEWS_STAMP) scripts/report_loops.tcl constraints/mipgen_func.sdc \
 		$(VIEWS_DIR)/mipgen_SS.spef
 	$(MAKE) --no-print-directory check-loops CHECK_DEF=$(VIEWS_DEF) CHECK_SPEF=$(VIEWS_DIR)/mipgen_SS.spef \
 		CHECK_LAYOUT=$(VIEWS_STAGE) > $@.log 2>&1 || { rm -f $@; tail -n 30 $@.log; exit 1; }
 	grep -v -E '^\[(INFO|WARNING) ' $@.log > $@
 	rm -f $@.log
 
-$(VIEWS_DIR)/mipgen_m7.rpt: build/stamps/views.stamp scripts/check_m7.py
+$(VIEWS_DIR)/mipgen_m7.rpt: $(VIEWS_STAMP) scripts/check_m7.py
 	$(MAKE) --no-print-directory check-m7 CHECK_DEF=$(VIEWS_DEF) > $@.log 2>&1 || { rm -f $@; tail -n 30 $@.log; exit 1; }
 	grep -v '^Warning: No mapping' $@.log > $@
 	rm -f $@.log
@@ -124,4 +126,23 @@ views-check: $(VIEWS_FILES)
 	done
 
 views-clean:
-	rm -rf $(VIEWS_DIR) build/stamps/views.stamp
+	rm -rf $(VIEWS_DIR) $(VIEWS_STAMP)
+
+# ECO 1: the same views from the ECO's results into build/eco1/views, with the
+# patched RTL and its file list for simulations of the top
+ECO_VIEWS_DIR   := $(ECO_DIR)/views
+ECO_VIEWS_STAMP := build/stamps/eco1-views.stamp
+ECO_VIEWS_ARGS   = VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_STAMP=$(ECO_VIEWS_STAMP)
+
+$(ECO_VIEWS_DIR)/mipgen_rtl.f: $(ECO_SRC_DONE)
+	rm -rf $(ECO_VIEWS_DIR)/rtl
+	mkdir -p $(ECO_VIEWS_DIR)/rtl
+	cp $(ECO_RTL) $(ECO_VIEWS_DIR)/rtl/
+	printf 'rtl/%s\n' $(notdir $(ECO_RTL)) > $@
+
+eco-views: $(ECO_VIEWS_DIR)/mipgen_rtl.f
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_ARGS)
+	@ls -l $^ $(ECO_VIEWS_DIR)/rtl
+
+eco-views-check:
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS_ARGS)
