@@ -31,5 +31,12 @@ run early make --no-print-directory ci-early
 run equivalence make --no-print-directory ci-equiv
 run selftest make --no-print-directory checks-selftest CHECK_LAYOUT=3_place
 
+# ECO 1, on the patched sources and its synthesized netlist
+run eco-sources make --no-print-directory eco-src
+run eco-function make --no-print-directory ci-eco-function
+run eco-synthesis make --no-print-directory eco-synth
+run eco-equivalence make --no-print-directory eco-equiv
+run eco-early make --no-print-directory ci-eco-early
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

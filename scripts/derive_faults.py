@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# A faulty copy of a good netlist or DEF for the self-test of the layout checks:
-# usage derive_faults.py FAULT IN OUT, one fault of those listed in FAULTS
+# A faulty copy of a good netlist, DEF or LEF for the self-tests of the layout
+# and release checks: usage derive_faults.py FAULT IN OUT, one fault of those
+# listed in FAULTS
 import re
 import sys
 
@@ -211,6 +212,29 @@ def loop_exception(text):
     return text + "set_multicycle_path 2 -setup -to [get_cells u_reduce.l5_sum_q*]\n"
 
 
+# one cell of the netlist in another flavor, a one-line change
+def netlist_flavor(text):
+    match = re.search(r"^(\s*\w+_ASAP7_75t_)L(\s+(\\\S+|\w+)\s*\()", text, re.M)
+    if not match:
+        raise SystemExit("FAIL no LVT cell")
+    print("netlist: %s in RVT" % match.group(3))
+    return text[:match.start()] + match.group(1) + "R" + match.group(2) + text[match.end():]
+
+
+# the first signal pin moved 0.384 um in x
+def lef_pin(text):
+    match = re.search(r"^  PIN (\S+)\n(?:(?!  END ).*\n)*?\s+USE SIGNAL ;\n(?:(?!  END ).*\n)*?\s+RECT\s+([\d.]+) (\S+) ([\d.]+) (\S+) ;\n",
+                      text, re.M)
+    if not match:
+        raise SystemExit("FAIL no signal pin with a RECT")
+    left = float(match.group(2)) + 0.384
+    right = float(match.group(4)) + 0.384
+    print("lef: pin %s moved from x %s to %.3f um" % (match.group(1), match.group(2), left))
+    start = match.start(2)
+    rect = "%.3f %s %.3f" % (left, match.group(3), right)
+    return text[:start] + rect + text[match.end(4):]
+
+
 FAULTS = {
     "scan_enable": scan_enable,
     "gate_enable": gate_enable,
@@ -222,6 +246,8 @@ FAULTS = {
     "m7_track": m7_track,
     "loop_period": loop_period,
     "loop_exception": loop_exception,
+    "netlist_flavor": netlist_flavor,
+    "lef_pin": lef_pin,
 }
 
 
