@@ -5,9 +5,10 @@ RIME-MIPGEN interface
 The block ``mipgen`` takes finished 32 x 32 color tiles from the tile buffer on a
 256-bit AXI4-Stream at its west edge and sends the encoded texels of their mip levels
 to the store unit on a 256-bit AXI4-Stream at its east edge. An APB3 register file on
-its own clock holds an enable and a last level for each of the eight render targets.
-The block is built with L = 4 filter lanes, so it takes one tile beat in every second
-clk_core cycle. Both streams follow AXI4-Stream and the register port follows APB3.
+its own clock holds an enable, a last level and a GAMMA bit for each of the eight
+render targets. The block is built with L = 4 filter lanes, so it takes one tile beat in
+every second clk_core cycle. Both streams follow AXI4-Stream and the register port
+follows APB3.
 
 
 Ports
@@ -252,11 +253,19 @@ Texel formats
 
 Output texels use the layout of the format of the tile that produced them.
 
+A tile is processed in its effective format, which is its format code except for an
+RGBA8 sRGB tile admitted with GAMMA set for its target (see Registers). Such a tile is
+processed exactly as RGBA8 UNORM at every level, 1 to 11: its codes do not go through
+the sRGB decode table, and every level is encoded as RGBA8 UNORM. Its output layout is
+the same in both cases. GAMMA has no effect on RGBA8 UNORM, RGB10A2 or code 3, which is
+still a format error.
+
 
 Texel arithmetic
 ================
 
-Every channel of an input texel is first expanded to a 16-bit linear value.
+Every channel of an input texel is first expanded to a 16-bit linear value, by the
+tile's effective format.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +298,11 @@ As an example, a 2 x 2 block of RGB10A2 red codes 48, 48, 49 and 49 has linear v
 
 A texel of level 6 or above covers tiles that may have different formats. Its sum is
 formed from linear values, so the mix of formats does not matter, and it is encoded in
-the format of the tile that completes its block.
+the effective format of the tile that completes its block. When GAMMA of a target
+changes in the middle of a surface, its blocks can therefore sum tiles processed in
+both ways, and the result is defined by these rules. Software changes GAMMA only
+between surfaces, with the commit closed before the first beat of the surface's tile
+(0,0).
 
 
 Levels
@@ -304,9 +317,11 @@ level k, so the block needs no surface size.
 A tile sends the words of its levels only when its target is enabled, the tile has no
 error, and the level is no higher than the target's last level. A texel of level 6 or
 above also needs the target's cross-tile levels to be on (see Errors and tile order).
-The enable and last level are those of the active set when the tile was admitted,
-which is at or after the acceptance of its first beat. For a texel of level 6 or above
-they are those of the tile that completes the block.
+The enable, last level and GAMMA are those of the active set when the tile was
+admitted, which is at or after the acceptance of its first beat. For a texel of level 6
+or above the enable and last level are those of the tile that completes the block.
+Each tile's own GAMMA decides how it enters the block's sum, and that of the tile that
+completes the block decides its encoding.
 
 
 Mip stream
@@ -474,7 +489,12 @@ aligned. Bits not listed read 0 and ignore writes.
      - TARGET_t, t = 0 to 7
      - RW
      - 0x000000B1
-     - [0] ENABLE, reset 1. [7:4] LAST_LEVEL, 1 to 11, reset 11.
+     - [0] ENABLE, reset 1. [1] GAMMA, reset 0. [7:4] LAST_LEVEL, 1 to 11, reset
+       11.
+
+GAMMA set makes the target's RGBA8 sRGB tiles filter in gamma space, as RGBA8 UNORM
+(see Texel formats). In release 1.0 bit 1 of TARGET_t read 0 and ignored writes, so
+software that wrote 1 there now changes the filtering of its sRGB tiles.
 
 STATUS[1] and STATUS[2] follow the core through a two-flop synchronizer and are not
 reset by presetn. CTRL.COMMIT, STATUS[0] and STATUS[3] read 0 after an APB reset,
@@ -498,10 +518,13 @@ cycles the value read is exact. Neither counter is changed by presetn.
    * - write to TARGET_t while a commit is open
      - no effect
    * - write to TARGET_t with LAST_LEVEL of 0 or 12 to 15
-     - no effect, ENABLE is not written either
+     - no effect, ENABLE and GAMMA are not written either
 
 Every other transfer completes with apb_pslverr low. A write to STATUS, TILE_COUNT or
 BEAT_COUNT has no effect. A write of COMMIT = 1 while a commit is open has no effect.
+A write to any address other than TARGET_t leaves every TARGET_t unchanged, also where
+address bits 4:2 equal a target's index (a write of 0x2 to ERROR does not change
+TARGET_2).
 
 
 APB timing
@@ -544,12 +567,14 @@ A new setup cycle may follow in cycle 4.
 Configuration commit
 ====================
 
-The core works from an active set of enables and last levels, which it holds apart
-from the registers. A commit copies all eight TARGET_t registers into the active set
-at once. Software opens one by writing CTRL.COMMIT = 1. While it is open, CTRL.COMMIT
-and STATUS.COMMIT_OPEN read 1 and writes to TARGET_t are refused with apb_pslverr.
-The core captures the registers, confirms the capture, sets CONFIGURED and
-acknowledges, and the commit then closes. With the core out of reset and both clocks
+The core works from an active set of enables, last levels and GAMMA bits, which it
+holds apart from the registers. A commit copies all eight TARGET_t registers into the
+active set at once, and the three fields are captured and confirmed together, so the
+active set never holds a field of one commit beside a field of another. Software opens
+a commit by writing CTRL.COMMIT = 1. While it is open, CTRL.COMMIT and
+STATUS.COMMIT_OPEN read 1 and writes to TARGET_t are refused with apb_pslverr. The
+core captures the registers, confirms the capture, sets CONFIGURED and acknowledges,
+and the commit then closes. With the core out of reset and both clocks
 running, a commit closes no later than 12 pclk cycles after the write that opened it.
 
 The new set applies to every tile whose first beat is accepted after the commit has
@@ -557,8 +582,8 @@ closed. A tile whose first beat was accepted earlier uses either set. With mip_t
 held high, a tile whose first beat was accepted before the write that opened the commit
 completed uses the old set, unless the tile before it ended early at tile_tlast, which
 can hold its admission (see Throughput). Every tile uses one set for all of its levels,
-because the enable and last level are copied into the tile's record when the tile is
-admitted.
+because the enable, last level and GAMMA are copied into the tile's record when the
+tile is admitted.
 
 The core also requests a commit by itself. Its request is a core flop that is 0 while
 the core is in reset, rises in the first cycle after the core reset ends, and clears
@@ -580,9 +605,9 @@ bring-up is as follows:
    and tile_tready rises no later than 12 pclk cycles after rst_core_n rises.
 
 When both resets are released together, the automatic commit carries the register
-defaults (every target enabled with all levels). Writes to TARGET_t made while that
-commit is open are refused, so software that changes the setting then waits for
-COMMIT_OPEN to read 0, writes the registers and commits.
+defaults (every target enabled with all levels and GAMMA 0). Writes to TARGET_t made
+while that commit is open are refused, so software that changes the setting then waits
+for COMMIT_OPEN to read 0, writes the registers and commits.
 
 A COMMIT written while the core is held in reset stays open until the core leaves
 reset, and is then completed by the core. Writes to TARGET_t in that time are refused.
@@ -734,6 +759,15 @@ Concurrent requests
      - Before the core confirms, the commit is dropped and the old set stays. After
        it, the new set stays. Which of the two applies near the confirmation is free,
        but never a mix of both.
+   * - GAMMA changed by a commit while tiles flow
+     - Each tile uses the old or the new GAMMA for all of its levels, together with
+       the enable and last level of the same set, as for any commit. A change in the
+       middle of a surface gives blocks that mix both ways of processing, as given
+       under Texel arithmetic.
+   * - APB reset during a commit that carries GAMMA
+     - The old set or the complete new set, as for any commit, GAMMA included. GAMMA
+       of one set never goes with the enable or last level of the other, and the
+       value that the register takes at the APB reset is never captured.
    * - core reset during a commit
      - The commit completes after the core leaves reset.
    * - write to TARGET_t in the cycle in which a commit opens
