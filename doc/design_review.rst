@@ -250,3 +250,69 @@ SRAM ports, the outline and the pin counts without finding a fault in them.
      - minor
      - The interface gives the bound at L = 8 as 123 cycles.
      - document change only; L = 8 is not built
+
+ECO 1
+=====
+
+The ECO that adds GAMMA (*RIME-MIPGEN specification*, section ECO 1) had the same
+kind of review, on the ECO plan and the released design's documents, RTL and
+scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - New flops clocked from the nearest clock buffer lose their clock gate. On an
+       ungated pclk leaf a write of 0x2 to ERROR (target index 2) sets GAMMA of
+       target 2. On an ungated clk_core leaf captured_gamma samples the APB register
+       every cycle, so an APB reset during a commit can confirm new ENABLE and
+       LAST_LEVEL with GAMMA 0, a mix of two sets.
+     - serious
+     - Each new flop joins a leaf net of its sibling's clock gate and is placed
+       beside the sibling (edit stage of the ECO).
+     - +test=gamma (refused and non-TARGET writes, APB reset during a commit that
+       carries GAMMA); sign-off equiv and rtl of mipgen_eco1, which prove clocks
+       and gates register by register; frozen clock_tree (only the 24 new sinks)
+   * - E2
+     - Scan stitching by distance crosses clock domains and leaves shift hold
+       unrepaired. A pclk flop in a clk_core chain fails the chain check, and a flop
+       between leaves adds cross-leaf hops where 1.0 had little hold margin at FF.
+     - serious
+     - pclk flops join the pclk chain and clk_core flops the chain of their sibling,
+       just ahead of it on the same leaf. Hold is repaired with new buffers before
+       the route.
+     - make eco-checks (scan shift through all 17 chains of the ECO netlist);
+       sign-off slack of mipgen_eco1, hold in shift mode at FF
+   * - E3
+     - The 1.0 build was not frozen. Synthesizing the patched RTL through the
+       existing rule would overwrite the 1.0 netlist, and the frozen check would
+       compare the ECO with itself. CI would not test the patched RTL.
+     - serious
+     - rtl/, model/, tb/, constraints/, flow/, tools/synth.tcl and design.json keep
+       their release contents. The ECO has its own design description and its own
+       synthesis and layout folders. make check-release-1.0 compares the rebuilt
+       1.0 netlists and DEF with checksums of the release build. CI runs the ECO
+       level's lock, design, bench, coverage, mutants, synthesis, equivalence and
+       early check.
+     - make signoff (both levels from a clean checkout); make
+       release-checks-selftest (the checksum check failing on a changed netlist)
+   * - E4
+     - The 1.1 RTL was not in the hand-off, so the top would simulate 1.0 RTL
+       beside a 1.1 netlist and GDS.
+     - serious
+     - make eco-views writes the patched RTL and its file list beside the 1.1
+       views, and the integration notes say which RTL matches which release.
+     - make eco-views (rtl/ and mipgen_rtl.f in the 1.1 views)
+   * - E5
+     - The qualified commit crossing named only target_enable_q and
+       target_last_level_q, so target_gamma_q into captured_gamma_q was an
+       unlisted crossing.
+     - minor
+     - The crossing in signoff/mipgen_eco1.toml names target_gamma_q too.
+     - sign-off crossings of mipgen_eco1

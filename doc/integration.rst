@@ -319,3 +319,38 @@ estimates. ``make views-check`` compares each mode's models with flat timing of 
 netlist and SPEF at SS: 1,188 slacks of the stream ports within 0.6 ps (func) and 68
 slacks of the scan ports within 0.5 ps (shift), limit 5 ps, with clock-to-output
 falling from SS to FF in every model (``runs/signoff_outline.rst``).
+
+
+Release 1.1
+===========
+
+Release 1.1 adds GAMMA, bit 1 of each TARGET_t register, as a functional ECO on the
+routed database of release 1.0 (*RIME-MIPGEN specification*, section ECO 1). The top
+takes the block as it took 1.0: outline, pins, pin order and power grid are those of
+1.0, and ``make check-lef`` compares the 1.1 abstract with the 1.0 one pin by pin. The
+figures below come from run signoff-eco-2 (``runs/eco1.rst``) and from ``make
+eco-views`` and ``make eco-checks`` on that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change for the top
+   * - register map
+     - TARGET_t bit 1 is GAMMA, read-write, reset 0. In 1.0 the bit read 0 and ignored
+       writes, so software that wrote 1 there now gets gamma-space filtering of that
+       target's RGBA8 sRGB tiles. Software changes GAMMA between surfaces only.
+   * - RTL for simulation
+     - 1.0: rtl/ of release 1.0. 1.1: the patched copy that ``make eco-views``
+       writes beside the 1.1 views (rtl/ and the file list mipgen_rtl.f). The two
+       differ in the register map and in tile_in's admission.
+   * - scan
+     - 15,066 scan flops: chain 8 holds 942 flops and chain 16 (pclk) 234, the other
+       fifteen 926 each. Shift needs 942 clk_core cycles to load every chain. All
+       chains still pass the loaded bit through unchanged.
+   * - netlist, SPEF, Liberty
+     - renewed from the ECO database, by the same rules as for 1.0, with 202 cells
+       added and 7 removed inside the block
+   * - LEF, GDS outline, pins, supplies
+     - unchanged; the LEF is the same file as 1.0's

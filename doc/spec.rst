@@ -829,3 +829,135 @@ skew and insertion delay, the SLVT share, and the floorplan and scan targets.
 The RTL is frozen at commit 47c4634, the RTL of the first layout to pass the whole
 sign-off run. A later RTL change needs a reason from a report, a review or a failing
 test, and its commit gives that reason.
+
+
+ECO 1: gamma-space filtering
+============================
+
+Release 1.1 adds GAMMA, bit 1 of each TARGET_t register. A tile of RGBA8 sRGB
+admitted for a target with GAMMA set is filtered as RGBA8 UNORM, so driver software
+can reproduce the mip chains of an earlier GPU generation that averaged sRGB codes
+in gamma space. The register, its commit and the format rule are specified in
+*RIME-MIPGEN interface* (sections Registers, Configuration commit and Formats).
+The change arrived after release 1.0 was signed off and handed off, so it is made as
+a functional ECO on the routed 1.0 database, and the top takes the block unchanged
+with the same LEF, outline, pins and power grid.
+
+Implementation
+--------------
+
+GAMMA is part of the active set, and its three copies sit beside those of ENABLE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Register
+     - Flops
+     - Clock and place
+   * - u_apb_regs.target_gamma_q
+     - 8
+     - target clock gate (pclk), beside target_enable_q
+   * - u_cfg_core.captured_gamma_q
+     - 8
+     - capture clock gate (clk_core), beside captured_enable_q
+   * - u_cfg_core.active_gamma_q
+     - 8
+     - active clock gate (clk_core), beside active_enable_q
+
+At admission tile_in turns format code 1 into code 0 when the head tile's target has
+GAMMA set in the active set. The effective code goes into the tile record, into the
+current-format register and into the beat, so every level of the tile, the cross-tile
+levels included, sees RGBA8 UNORM. The format error still reads the code as it
+arrived. The read-data flop for bit 1 existed in 1.0 and now reads target_gamma_q
+of the addressed target. Besides the 24 new flops, five released registers change
+their next state: the format bit 0 of both tile records, cur_format_q[0],
+beat_q[10] and rdata_q[1].
+
+The qualified commit crossing of the ECO's sign-off configuration names
+target_gamma_q with target_enable_q and target_last_level_q, since all three are held
+while req is high and captured behind the same clock gate.
+
+ECO procedure
+-------------
+
+The released design stays as it was signed off. rtl/, model/, tb/, constraints/,
+flow/, tools/synth.tcl and design.json keep their release contents, and make rebuilds
+the 1.0 database from them. A make target compares the rebuilt 1.0 netlist and final
+DEF with checksums taken from a clean build of the release (runs/release_1_0.sha256).
+
+The change to the RTL, the reference model and the testbench is a set of patches in
+eco/, which make applies to a copy in build/eco1/src. The ECO has its own design
+description (eco/mipgen_eco1.json), its own synthesis folder (build/eco1/synth) and
+its own layout folder (build/eco1/flow), so nothing of it is written over the 1.0
+netlist or database. The patched RTL is synthesized with the release's synthesis
+script, and the layout stages below map the difference into the routed 1.0 database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Work
+   * - eco_0_start
+     - a copy of the 1.0 final database and its constraints
+   * - eco_patch.tcl
+     - scripts/eco_cones.py takes, from the patched netlist, the fan-in cone of every
+       new register and of every register listed as changed in eco/registers.txt.
+       A cone ends at a register, a memory, a clock gate or an input port, which are
+       found in the released layout by name. Gate and net names are new.
+   * - eco_1_edit
+     - fill removed, the cones and the new scan flops added, the changed registers
+       reconnected to their new next state, and the cells that fed only the old next
+       states swept. Each new flop joins the clock leaf net, the scan enable net and
+       the scan chain of its sibling, just ahead of the sibling, and is placed beside
+       it. The new cells are legalized with every released cell locked.
+   * - eco_2_repair
+     - design rules and hold repaired by new buffers on the nets that the edit
+       touched and by sizing of new cells, with released cells and all other nets
+       held
+   * - eco_3_route
+     - the wires of changed nets removed, global route, and detailed route around
+       the released wires, which also cures antenna violations
+   * - 6_1_fill, 6_final
+     - fill placed again, then the stock flow's final report, DEF, netlist, SPEF and
+       GDS merge
+
+Findings E1 and E2 of *RIME-MIPGEN design review results* set two rules of the
+edit. A new flop on the nearest clock buffer would lose its clock gate, and a flop
+stitched into a chain by distance alone could cross clock domains, so the clock leaf
+and the chain position of a new flop come from its sibling, not from the layout.
+
+The ECO's targets are goals in signoff/mipgen_eco1.toml on the figures of the frozen
+check. The cone copy needs 200 cells (176 gates and 24 flops), repair was expected to
+need a few hold buffers on the new short scan hops, and the sweep removes the cells
+that fed only the five old next states (7 in the 1.0 layout). The goals allow twice
+that: at most 404 cells added and 14 removed, and no released cell moved or resized.
+
+Scan chains
+-----------
+
+The eight pclk flops join the pclk chain, which grows from 226 to 234 flops. The
+captured and active flops join the clk_core chain of their siblings, chain 8, which
+grows from 926 to 942. The chains still invert an even number of times. The shift
+simulation of the project checks follows the chains through the ECO netlist and
+takes its lengths from there.
+
+Verification of the ECO
+-----------------------
+
+The ECO's testbench is the released one with the patch of eco/, written from
+*RIME-MIPGEN interface*, and runs twelve runs. Two are new. +test=gamma covers the
+register (reset value, read-back, refused writes, and writes to every other address,
+0x2 to ERROR among them, that must leave GAMMA alone), interleaved targets with and
+without GAMMA in all formats and code 3, and commits that change GAMMA between
+surfaces and under traffic. +test=gamma_surface runs a 2048 x 2048 sRGB surface with
+GAMMA set to level 11 against the model. +test=apb_reset now resets during commits
+that carry GAMMA, and +test=commits checks that a tile accepted before the commit
+write completed keeps the old GAMMA. Across a commit that changes GAMMA, a tile may
+use either set, so the bench keeps both predictions until the tile's output shows
+which one the block used, and checks that no tile uses the old set after one has used
+the new.
+
+On the patched RTL all twelve runs pass, in 19 s in all. The patched bench fails four
+runs on the 1.0 RTL (gamma, gamma_surface, apb_reset and commits), as it must.

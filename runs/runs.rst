@@ -152,3 +152,47 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 62,799
      - 10,154
      - release_1_0.rst
+   * - eco-1
+     - ECO 1 on 47c4634
+     - ECO on the 1.0 database to GDS; sign-off without bench: parasitics and ir fail on new register names
+     - +50.1
+     - 0
+     - +7.6
+     - 
+     - 0 judged
+     - 62,994
+     - 10,181
+     - eco1.rst
+   * - eco-2
+     - ECO 1 on 47c4634
+     - same ECO, new registers named as released ones; parasitics, ir, slack, frozen pass
+     - +50.1
+     - 0
+     - +7.6
+     - 
+     - 
+     - 62,994
+     - 10,181
+     - eco1.rst
+   * - signoff-eco-1
+     - ECO 1 on 47c4634
+     - GDS, whole sign-off of mipgen_eco1: 29 passed, record without a row
+     - +50.1
+     - 0
+     - +7.6
+     - 
+     - 0 judged
+     - 62,994
+     - 10,181
+     - eco1.rst
+   * - signoff-eco-2
+     - ECO 1 on 47c4634
+     - GDS, SIGNOFF PASS of mipgen_eco1, recorded
+     - +50.1
+     - 0
+     - +7.6
+     - 
+     - 0 judged
+     - 62,994
+     - 10,181
+     - eco1.rst

@@ -15,3 +15,19 @@ mipgen,synth_cells,55214
 mipgen,tile_cycles_x_lanes,1023.99
 mipgen,timed_endpoints,62880
 mipgen,wire_length_um,415907
+mipgen_eco1,bench_lanes,4
+mipgen_eco1,bench_tile_cycles,255.999
+mipgen_eco1,cell_area_um2,10181.4
+mipgen_eco1,core_area_um2,30995.7
+mipgen_eco1,die_area_um2,31782.5
+mipgen_eco1,excepted_endpoints,1622
+mipgen_eco1,exceptions,20
+mipgen_eco1,hold_slack_ns,0.007588
+mipgen_eco1,max_delays_ns,15.889
+mipgen_eco1,period_ns,0.889
+mipgen_eco1,power_mw,68.684
+mipgen_eco1,setup_slack_ns,0.050107
+mipgen_eco1,synth_cells,55230
+mipgen_eco1,tile_cycles_x_lanes,1023.99
+mipgen_eco1,timed_endpoints,62978
+mipgen_eco1,wire_length_um,417319
