@@ -276,9 +276,10 @@ scripts.
      - serious
      - Each new flop joins a leaf net of its sibling's clock gate and is placed
        beside the sibling (edit stage of the ECO).
-     - +test=gamma (refused and non-TARGET writes, APB reset during a commit that
-       carries GAMMA); sign-off equiv and rtl of mipgen_eco1, which prove clocks
-       and gates register by register; frozen clock_tree (only the 24 new sinks)
+     - +test=gamma (refused and non-TARGET writes) and +test=apb_reset (APB resets
+       during commits that carry GAMMA), on the RTL and, in sign-off gatesim, on the
+       ECO netlist; sign-off equiv and rtl of mipgen_eco1, which prove clocks and
+       gates register by register; frozen clock_tree (only the 24 new sinks)
    * - E2
      - Scan stitching by distance crosses clock domains and leaves shift hold
        unrepaired. A pclk flop in a clk_core chain fails the chain check, and a flop

@@ -328,8 +328,8 @@ Release 1.1 adds GAMMA, bit 1 of each TARGET_t register, as a functional ECO on 
 routed database of release 1.0 (*RIME-MIPGEN specification*, section ECO 1). The top
 takes the block as it took 1.0: outline, pins, pin order and power grid are those of
 1.0, and ``make check-lef`` compares the 1.1 abstract with the 1.0 one pin by pin. The
-figures below come from run signoff-eco-2 (``runs/eco1.rst``) and from ``make
-eco-views`` and ``make eco-checks`` on that layout.
+figures below come from run release-1.1 (``runs/release_1_1.rst``), its views and its
+``make eco-checks``.
 
 .. list-table::
    :header-rows: 1

@@ -196,3 +196,14 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 62,994
      - 10,181
      - eco1.rst
+   * - release-1.1
+     - ECO 1 on 47c4634
+     - GDS, SIGNOFF PASS of both levels, release bars, from a clean clone
+     - +50.1
+     - 0
+     - +7.6
+     - 
+     - 0 judged
+     - 62,994
+     - 10,181
+     - release_1_1.rst
