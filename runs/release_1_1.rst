@@ -112,5 +112,5 @@ that they name.
    * - rtl/ (23 files) and mipgen_rtl.f
      - the patched RTL for the top's simulation; 512
 
-A CI run on a clean clone of commit 9ccaa9d, the same sources, passed 14 of 14 steps
-in 18 min 41 s, while a sign-off run shared the machine.
+CI on a clean clone of commit f93d48f, with an empty HOME, passed 14 of 14 steps in
+19 min 47 s, of which the ECO level's steps took about 7 min.
