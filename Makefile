@@ -17,6 +17,7 @@ include tools/synth.mk
 include tools/equiv.mk
 include tools/flow.mk
 include tools/eco.mk
+include tools/grade1250.mk
 include tools/views.mk
 include tools/ci.mk
 include tools/checks.mk
