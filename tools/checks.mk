@@ -14,6 +14,11 @@ CHECK_MODEL    ?= model
 CHECK_SPEF     ?= $(wildcard build/signoff/mipgen/parasitics/SS.spef)
 CHECK_DIR      ?= build/checks/$(CHECK_LAYOUT)
 CHECK_THREADS  ?= 4
+# a level's own settings and limits, left empty for mipgen, whose rules are built in
+CHECK_CONFIG           ?=
+CHECK_REFERENCE_DEF    ?=
+CHECK_UTILIZATION_MAX  ?=
+CHECK_MEAN_ARRIVAL_MAX ?=
 CHECK_PYTHON   ?= python3
 CHECK_OPENROAD ?= openroad
 CHECK_SIM      ?= poppy
@@ -24,7 +29,8 @@ CHECK_SIM_ARGS = --seed 1 -nospecify --timescale 1ns/1ps --threads $(CHECK_THREA
 CHECK_MODELS = $(abspath $(CHECK_MODEL)/fakeram_256x64.v $(CHECK_MODEL)/fakeram7_64x256.v)
 CHECK_NAMES := scan reset clock-tree slvt m7 loops
 
-.PHONY: check-scan check-reset check-clock-tree check-slvt check-m7 check-loops checks-selftest eco-checks
+.PHONY: check-scan check-reset check-clock-tree check-slvt check-m7 check-loops check-floorplan checks-selftest eco-checks \
+	grade-checks grade-check-floorplan grade-checks-selftest grade-selftest-cases
 
 $(CHECK_CELLS): scripts/cell_models.py
 	mkdir -p $(@D)
@@ -52,7 +58,14 @@ check-reset: $(CHECK_CELLS)
 
 check-clock-tree:
 	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_SYNTH) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC) \
+		CHECK_UTILIZATION_MAX=$(CHECK_UTILIZATION_MAX) CHECK_MEAN_ARRIVAL_MAX=$(CHECK_MEAN_ARRIVAL_MAX) \
 		$(CHECK_OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/check_clock_tree.tcl
+
+# outline, utilization, macros, pins and scan structure, by the plan of the
+# synthesized netlist
+check-floorplan:
+	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_SYNTH) CHECK_CONFIG=$(CHECK_CONFIG) CHECK_REFERENCE_DEF=$(CHECK_REFERENCE_DEF) \
+		$(CHECK_OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/check_floorplan.tcl
 
 check-slvt:
 	$(CHECK_PYTHON) scripts/check_slvt.py $(CHECK_DEF)
@@ -104,10 +117,17 @@ SELFTEST_DIR := build/checks/selftest
 
 define selftest_case
 	@$(CHECK_PYTHON) scripts/derive_faults.py $(1) $($(3)) $(SELFTEST_DIR)/$(4)
-	@if $(MAKE) --no-print-directory check-$(2) $(3)=$(abspath $(SELFTEST_DIR)/$(4)) CHECK_DIR=$(SELFTEST_DIR)/$(1) \
+	$(call selftest_run,$(1),$(2),$(3)=$(abspath $(SELFTEST_DIR)/$(4)),$(5))
+endef
+
+# a check run with one variable set, such as a limit below the good input's
+# figure, where it must fail with the message given (name, check, assignment,
+# message)
+define selftest_run
+	@if $(MAKE) --no-print-directory check-$(2) $(3) CHECK_DIR=$(SELFTEST_DIR)/$(1) \
 	    > $(SELFTEST_DIR)/$(1).log 2>&1; then \
 	  echo "selftest: $(1) passed check-$(2)"; echo fail >> $(SELFTEST_DIR)/verdicts; \
-	elif grep -E -m 3 '$(5)' $(SELFTEST_DIR)/$(1).log; then \
+	elif grep -E -m 3 '$(4)' $(SELFTEST_DIR)/$(1).log; then \
 	  echo "selftest: $(1) failed check-$(2), as it must"; echo pass >> $(SELFTEST_DIR)/verdicts; \
 	else \
 	  tail -n 20 $(SELFTEST_DIR)/$(1).log; \
@@ -131,3 +151,55 @@ checks-selftest:
 	@passed=$$(grep -c '^pass' $(SELFTEST_DIR)/verdicts); failed=$$(grep -c '^fail' $(SELFTEST_DIR)/verdicts); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$passed -eq 10 ] && [ $$failed -eq 0 ]
+
+# mipgen_1250: the checks and the floorplan check on the level's final layout,
+# with its own sources, constraints and settings. The outline, pins and macros
+# must repeat release 1.0's, whose rebuilt DEF make check-release-1.0 holds to the
+# release checksums.
+GRADE_CHECK_DIR     ?= $(GRADE_DIR)/checks
+GRADE_CHECK_DEF     ?= $(GRADE_FLOW_RESULTS)/6_final.def
+GRADE_CHECK_NETLIST ?= $(GRADE_FLOW_RESULTS)/6_final.v
+GRADE_CHECK_SYNTH   ?= $(GRADE_SYNTH_DIR)/mipgen.v
+GRADE_CHECK_SPEF    ?= build/signoff/mipgen_1250/parasitics/SS.spef
+GRADE_REFERENCE_DEF ?= $(FLOW_RESULTS)/6_final.def
+GRADE_FLOORPLAN_DEF ?= $(GRADE_FLOW_RESULTS)/3_place.def
+# ps, release 1.0's mean clk_core arrival at SS as this check measures it, late
+# with derates on sign-off's SS parasitics (sign-off's own measure gives 251.3 ps)
+GRADE_MEAN_ARRIVAL_MAX ?= 271.3
+GRADE_UTILIZATION_MAX   = $(shell sed -n 's/^export MIPGEN_UTILIZATION_MAX *= *//p' $(GRADE_CONFIG))
+
+GRADE_CHECK_VARS = CHECK_NETLIST=$(GRADE_CHECK_NETLIST) CHECK_SYNTH=$(GRADE_CHECK_SYNTH) CHECK_SDC=$(GRADE_SDC) \
+	CHECK_SPEF=$(GRADE_CHECK_SPEF) CHECK_TB=$(GRADE_SRC)/tb CHECK_MODEL=$(GRADE_SRC)/model \
+	CHECK_CONFIG=$(GRADE_CONFIG) CHECK_REFERENCE_DEF=$(GRADE_REFERENCE_DEF) \
+	CHECK_UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX) CHECK_MEAN_ARRIVAL_MAX=$(GRADE_MEAN_ARRIVAL_MAX)
+grade_check_settings = $(if $(GRADE_UTILIZATION_MAX),,$(error $(GRADE_CONFIG) sets no MIPGEN_UTILIZATION_MAX))
+
+grade-checks: $(GRADE_SRC_DONE)
+	$(grade_check_settings)
+	$(MAKE) --no-print-directory checks CHECK_NAMES="$(CHECK_NAMES) floorplan" CHECK_DEF=$(GRADE_CHECK_DEF) \
+		CHECK_DIR=$(GRADE_CHECK_DIR) $(GRADE_CHECK_VARS)
+
+# on the placed layout, written first as for flow-check-floorplan, or on any DEF
+# given in GRADE_FLOORPLAN_DEF
+grade-check-floorplan: $(if $(filter $(GRADE_FLOW_RESULTS)/3_place.def,$(GRADE_FLOORPLAN_DEF)),grade-placed-def)
+	$(grade_check_settings)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(GRADE_FLOORPLAN_DEF) $(GRADE_CHECK_VARS)
+
+# the level's own rules, each on a faulty copy of the level's inputs
+grade-checks-selftest:
+	$(grade_check_settings)
+	$(MAKE) --no-print-directory grade-selftest-cases SELFTEST_DIR=$(GRADE_CHECK_DIR)/selftest \
+		CHECK_DEF=$(GRADE_CHECK_DEF) $(GRADE_CHECK_VARS)
+
+grade-selftest-cases:
+	$(if $(CHECK_REFERENCE_DEF),,$(error grade-selftest-cases is run by grade-checks-selftest))
+	rm -rf $(SELFTEST_DIR)
+	mkdir -p $(SELFTEST_DIR)
+	$(call selftest_case,macro_moved,floorplan,CHECK_DEF,macro_moved.def,^FAIL u_crosstile.* reference [0-9.]+ [0-9.]+ um)
+	$(call selftest_case,pin_moved,floorplan,CHECK_DEF,pin_moved.def,^FAIL 1 of [0-9]+ pins differ from the reference .*tile_tdata)
+	$(call selftest_case,old_outline,floorplan,CHECK_DEF,old_outline.def,^FAIL die .* reference 0.000 0.000 225.504 140.940 um)
+	$(call selftest_case,cell_copies,floorplan,CHECK_SYNTH,cell_copies.v,^FAIL utilization .* at most [0-9.]+%)
+	$(call selftest_run,mean_arrival,clock-tree,CHECK_MEAN_ARRIVAL_MAX=100,^FAIL clk_core mean arrival .* limit 100.0 ps)
+	@passed=$$(grep -c '^pass' $(SELFTEST_DIR)/verdicts); failed=$$(grep -c '^fail' $(SELFTEST_DIR)/verdicts); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$passed -eq 5 ] && [ $$failed -eq 0 ]

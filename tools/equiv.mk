@@ -17,7 +17,7 @@ EQ_LIBS := $(foreach flavor,LVT SLVT RVT,\
 	$(EQ_LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz) \
 	$(EQ_LIB_DIR)/fakeram_256x64.lib $(EQ_LIB_DIR)/fakeram7_64x256.lib
 
-.PHONY: equiv eco-equiv
+.PHONY: equiv eco-equiv grade-equiv
 
 comma := ,
 space := $(subst x, ,x)
@@ -61,3 +61,13 @@ ECO_EQ_ARGS = $(if $(filter synth,$(ECO_EQ_LAYOUT)),\
 
 eco-equiv: $(ECO_SYNTH_DIR)/mipgen.v
 	$(MAKE) --no-print-directory equiv $(ECO_EQ_ARGS) EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_RTL="$(ECO_RTL)"
+
+# the speed grade: its synthesized netlist against its patched RTL, or with
+# GRADE_EQ_LAYOUT set to a stage of its flow that stage's netlist, with scan
+GRADE_EQ_LAYOUT ?= synth
+GRADE_EQ_ARGS = $(if $(filter synth,$(GRADE_EQ_LAYOUT)),\
+	EQ_NETLIST=$(GRADE_SYNTH_DIR)/mipgen.v EQ_DIR=$(GRADE_DIR)/eqcheck,\
+	EQ_NETLIST=$(GRADE_FLOW_RESULTS)/$(GRADE_EQ_LAYOUT).v EQ_DIR=$(GRADE_DIR)/eqcheck-$(GRADE_EQ_LAYOUT) EQ_SCAN=1)
+
+grade-equiv: $(GRADE_SYNTH_DIR)/mipgen.v
+	$(MAKE) --no-print-directory equiv $(GRADE_EQ_ARGS) EQ_STAGES=$(GRADE_SYNTH_DIR)/stages EQ_RTL="$(GRADE_RTL)"

@@ -12,6 +12,10 @@ VIEWS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 # the corner whose clock arrivals place the port budgets of the written constraints
 VIEWS_SDC_CORNER ?= SS
 
+# constraints of each mode
+VIEWS_SDC_func  ?= constraints/mipgen_func.sdc
+VIEWS_SDC_shift ?= constraints/mipgen_shift.sdc
+
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_DB   = $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb
 VIEWS_ENV  = VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_FLAVORS="$(VIEWS_FLAVORS)" \
@@ -28,7 +32,7 @@ ifeq ($(VIEWS_STAGE),6_final)
 VIEWS_FILES += $(VIEWS_DIR)/mipgen.gds
 endif
 
-.PHONY: views views-check views-clean eco-views eco-views-check
+.PHONY: views views-check views-clean eco-views eco-views-check grade-views grade-views-check
 
 views: $(VIEWS_FILES)
 ifneq ($(VIEWS_STAGE),6_final)
@@ -40,10 +44,13 @@ endif
 $(VIEWS_STAMP): FORCE
 	@test -f $(VIEWS_DB) || { echo "views: $(VIEWS_DB) is missing, the flow has not reached $(VIEWS_STAGE)"; exit 1; }
 	@scripts/stamp.sh $@ $(VIEWS_DB) $(wildcard flow/views_*.tcl) scripts/drop_driving_cells.tcl scripts/lef_m7_open.py \
-		$(foreach mode,$(VIEWS_MODES),constraints/mipgen_$(mode).sdc)
+		$(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_$(mode)))
 
-$(VIEWS_WORK)/mipgen_%_model.sdc: constraints/mipgen_%.sdc scripts/drop_driving_cells.tcl
-	tclsh scripts/drop_driving_cells.tcl $< $@
+define views_model_sdc
+$(VIEWS_WORK)/mipgen_$(1)_model.sdc: $(VIEWS_SDC_$(1)) scripts/drop_driving_cells.tcl
+	tclsh scripts/drop_driving_cells.tcl $$< $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_model_sdc,$(mode))))
 
 # one session a corner and mode: with several corners loaded, every model took
 # the slow clock-to-output. The functional session extracts the corner's SPEF,
@@ -73,7 +80,7 @@ $(VIEWS_DIR)/mipgen.lef $(VIEWS_DIR)/mipgen.v &: $(VIEWS_STAMP)
 $(VIEWS_DIR)/mipgen_%.sdc: $(VIEWS_STAMP) $(VIEWS_DIR)/mipgen_$(VIEWS_SDC_CORNER).spef
 	mkdir -p $(VIEWS_WORK)
 	$(VIEWS_ENV) VIEWS_CORNER=$(VIEWS_SDC_CORNER) VIEWS_SPEF=$(VIEWS_DIR)/mipgen_$(VIEWS_SDC_CORNER).spef \
-		VIEWS_SDC=constraints/mipgen_$*.sdc VIEWS_SDC_OUT=$@ \
+		VIEWS_SDC=$(VIEWS_SDC_$*) VIEWS_SDC_OUT=$@ \
 		$(VIEWS_PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
 		|| { rm -f $@; tail -n 30 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
 
@@ -86,10 +93,14 @@ $(VIEWS_DIR)/mipgen.gds: $(VIEWS_RESULTS)/6_final.gds
 # SPEF, and the M7 reservation on the final DEF
 VIEWS_DEF = $(VIEWS_RESULTS)/$(VIEWS_STAGE).def
 
-$(VIEWS_DIR)/mipgen_running_sums.rpt: $(VIEWS_STAMP) scripts/report_loops.tcl constraints/mipgen_func.sdc \
+# check-loops is given the functional constraints only where they differ from
+# its own default, so that the commands of 1.0 and 1.1 stay as released
+VIEWS_LOOP_SDC = $(if $(filter-out $(CHECK_SDC),$(VIEWS_SDC_func)), CHECK_SDC=$(VIEWS_SDC_func))
+
+$(VIEWS_DIR)/mipgen_running_sums.rpt: $(VIEWS_STAMP) scripts/report_loops.tcl $(VIEWS_SDC_func) \
 		$(VIEWS_DIR)/mipgen_SS.spef
 	$(MAKE) --no-print-directory check-loops CHECK_DEF=$(VIEWS_DEF) CHECK_SPEF=$(VIEWS_DIR)/mipgen_SS.spef \
-		CHECK_LAYOUT=$(VIEWS_STAGE) > $@.log 2>&1 || { rm -f $@; tail -n 30 $@.log; exit 1; }
+		CHECK_LAYOUT=$(VIEWS_STAGE)$(VIEWS_LOOP_SDC) > $@.log 2>&1 || { rm -f $@; tail -n 30 $@.log; exit 1; }
 	grep -v -E '^\[(INFO|WARNING) ' $@.log > $@
 	rm -f $@.log
 
@@ -134,11 +145,16 @@ ECO_VIEWS_DIR   := $(ECO_DIR)/views
 ECO_VIEWS_STAMP := build/stamps/eco1-views.stamp
 ECO_VIEWS_ARGS   = VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_STAMP=$(ECO_VIEWS_STAMP)
 
-$(ECO_VIEWS_DIR)/mipgen_rtl.f: $(ECO_SRC_DONE)
-	rm -rf $(ECO_VIEWS_DIR)/rtl
-	mkdir -p $(ECO_VIEWS_DIR)/rtl
-	cp $(ECO_RTL) $(ECO_VIEWS_DIR)/rtl/
-	printf 'rtl/%s\n' $(notdir $(ECO_RTL)) > $@
+# a level's RTL and its file list: views folder, RTL files, patched sources
+define views_rtl
+$(1)/mipgen_rtl.f: $(3)
+	rm -rf $(1)/rtl
+	mkdir -p $(1)/rtl
+	cp $(2) $(1)/rtl/
+	printf 'rtl/%s\n' $(notdir $(2)) > $$@
+endef
+
+$(eval $(call views_rtl,$(ECO_VIEWS_DIR),$(ECO_RTL),$(ECO_SRC_DONE)))
 
 eco-views: $(ECO_VIEWS_DIR)/mipgen_rtl.f
 	$(MAKE) --no-print-directory views $(ECO_VIEWS_ARGS)
@@ -146,3 +162,19 @@ eco-views: $(ECO_VIEWS_DIR)/mipgen_rtl.f
 
 eco-views-check:
 	$(MAKE) --no-print-directory views-check $(ECO_VIEWS_ARGS)
+
+# mipgen_1250: the views of the speed grade's layout into build/grade1250/views,
+# timed with its own functional constraints, and its patched RTL
+GRADE_VIEWS_DIR   := $(GRADE_DIR)/views
+GRADE_VIEWS_STAMP := build/stamps/grade1250-views.stamp
+GRADE_VIEWS_ARGS   = VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEWS_RESULTS=$(GRADE_FLOW_RESULTS) VIEWS_STAMP=$(GRADE_VIEWS_STAMP) \
+	VIEWS_SDC_func=$(GRADE_SDC)
+
+$(eval $(call views_rtl,$(GRADE_VIEWS_DIR),$(GRADE_RTL),$(GRADE_SRC_DONE)))
+
+grade-views: $(GRADE_VIEWS_DIR)/mipgen_rtl.f
+	$(MAKE) --no-print-directory views $(GRADE_VIEWS_ARGS)
+	@ls -l $^ $(GRADE_VIEWS_DIR)/rtl
+
+grade-views-check:
+	$(MAKE) --no-print-directory views-check $(GRADE_VIEWS_ARGS)
