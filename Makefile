@@ -14,16 +14,17 @@ ECO_SRC_DONE := $(ECO_SRC)/patches.txt
 ECO_DESIGN   := eco/mipgen_eco1.json
 
 include tools/synth.mk
+include tools/grade1250.mk
 include tools/equiv.mk
 include tools/flow.mk
 include tools/eco.mk
-include tools/grade1250.mk
 include tools/views.mk
 include tools/ci.mk
 include tools/checks.mk
+include release_checks.mk
 
 .PHONY: help tables check-tables bench signoff release checks checks-selftest ci clean images \
-	eco-src check-release-1.0 check-lef release-checks-selftest
+	eco-src
 
 help:
 	@echo "make ci            what continuous integration runs (README, Test)"
@@ -37,14 +38,24 @@ help:
 	@echo "make views-check   the views' timing models against flat timing"
 	@echo "make eco-views     hand-off views of the ECO layout and its RTL into build/eco1/views"
 	@echo "make eco-views-check  the ECO views' timing models against flat timing"
+	@echo "make grade-src     the patched sources of the 1,250 MHz speed grade in build/grade1250/src"
+	@echo "make grade-synth   synthesis of the speed grade at 800 ps into build/grade1250/synth"
+	@echo "make grade-equiv   the speed grade's netlist against its RTL (GRADE_EQ_LAYOUT=3_place: the placed one)"
+	@echo "make grade-place   floorplan, scan and placement of the speed grade into build/grade1250/flow"
+	@echo "make grade-finish  its clock tree, routing and GDS"
+	@echo "make grade-views   hand-off views of the speed grade and its RTL into build/grade1250/views"
+	@echo "make grade-views-check  the speed grade's views against flat timing"
+	@echo "make grade-checks  the project checks on the final layout of the speed grade"
 	@echo "make check-lef     the ECO LEF against the 1.0 LEF, pin by pin"
+	@echo "make check-lef-1250  the speed grade's LEF against the 1.0 outline, pins and open M7 tracks"
 	@echo "make check-release-1.0  the rebuilt 1.0 netlists and DEF against the release checksums"
-	@echo "make signoff       both levels through layout and the sign-off command, then the project checks"
-	@echo "make release       make signoff with the release bars, then the views, check-lef and check-release-1.0"
+	@echo "make check-release-1.1  the rebuilt ECO netlists and DEF against the release 1.1 checksums"
+	@echo "make signoff       the three levels through layout, sign-off and the project checks, and the rebuild checks"
+	@echo "make release       make signoff with the release bars, then the views of the three levels and the LEF checks"
 	@echo "make checks        the project checks on the final layout (CHECK_LAYOUT=3_place: the placed one)"
 	@echo "make eco-checks    the project checks on the final ECO layout"
 	@echo "make checks-selftest  each project check on a faulty copy of its input, where it must fail"
-	@echo "make release-checks-selftest  check-lef and check-release-1.0 on faulty copies"
+	@echo "make release-checks-selftest  the rebuild and LEF checks on faulty copies"
 	@echo "make tables        regenerate the sRGB tables from the reference model"
 	@echo "make images        the pictures of the final and the placed layout in doc/images"
 
@@ -59,37 +70,45 @@ bench:
 	signoff run signoff/mipgen.toml --only lock,design,bench --out build/signoff-bench
 
 # SIGNOFF_ARGS=--release applies the release bars; make release does that and
-# then builds and checks the hand-off views of both levels
+# then builds and checks the hand-off views of the three levels
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 
-# The ECO layout is built after the 1.0 one, on its routed database, and both
-# levels are signed off one after the other, because each run takes about 15 GB
-# at -j 8. A failed part does not stop the rest, and the target fails at the end.
-# Without a fresh ECO layout its sign-off and checks are not run, so that an
-# older layout is never judged in its place.
+# The ECO layout is built on the routed 1.0 database, and the speed grade is a
+# layout of its own. The levels are signed off one after the other, because
+# each run takes about 15 GB at -j 8. A failed part does not stop the rest, and
+# the target fails at the end. A level whose layout failed to build is not
+# signed off, so that an older layout is never judged in its place.
 signoff: flow-finish
 	@failed=""; \
 	if $(MAKE) --no-print-directory eco-finish; then eco=1; else eco=0; failed="$$failed eco-finish"; fi; \
+	if $(MAKE) --no-print-directory grade-finish; then grade=1; else grade=0; failed="$$failed grade-finish"; fi; \
 	signoff run signoff/mipgen.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mipgen \
 		|| failed="$$failed signoff/mipgen.toml"; \
 	if [ $$eco = 1 ]; then \
 		signoff run signoff/mipgen_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mipgen_eco1 \
 			|| failed="$$failed signoff/mipgen_eco1.toml"; \
 	fi; \
+	if [ $$grade = 1 ]; then \
+		signoff run signoff/mipgen_1250.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mipgen_1250 \
+			|| failed="$$failed signoff/mipgen_1250.toml"; \
+	fi; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	if [ $$eco = 1 ]; then $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; fi; \
+	if [ $$grade = 1 ]; then $(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; fi; \
+	$(MAKE) --no-print-directory check-release-1.0 || failed="$$failed check-release-1.0"; \
+	if [ $$eco = 1 ]; then $(MAKE) --no-print-directory check-release-1.1 || failed="$$failed check-release-1.1"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: both levels passed"
+	echo "signoff: all three levels passed"
 
 release:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release || failed="$$failed signoff"; \
-	for target in views views-check eco-views eco-views-check check-lef check-release-1.0; do \
+	for target in views views-check eco-views eco-views-check grade-views grade-views-check check-lef check-lef-1250; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "release: FAILED:$$failed"; exit 1; fi; \
-	echo "release: both levels passed"
+	echo "release: all three levels passed"
 
 # patched sources, redone when the content of the released sources, the
 # patches or the script changes
@@ -104,41 +123,6 @@ $(ECO_SRC_DONE): build/stamps/eco1-src.stamp
 
 eco-src: $(ECO_SRC_DONE)
 	@echo "eco-src: $(ECO_SRC) from rtl/, model/, tb/ and $$(paste -s -d ' ' $(ECO_SRC_DONE))"
-
-# release 1.0 as rebuilt here against the checksums of the release build
-RELEASE_SUMS  := runs/release_1_0.sha256
-RELEASE_FILES := build/synth/mipgen.v build/flow/results/asap7/mipgen/base/6_final.v \
-	build/flow/results/asap7/mipgen/base/6_final.def
-
-check-release-1.0:
-	scripts/check_release.sh $(RELEASE_SUMS) . $(RELEASE_FILES)
-
-# The ECO must keep the 1.0 abstract. The 1.0 LEF is rebuilt by make views and
-# first held to its release checksum, then compared pin by pin.
-RELEASE_LEF := build/views/mipgen.lef
-ECO_LEF     := $(ECO_VIEWS_DIR)/mipgen.lef
-
-check-lef:
-	scripts/check_release.sh $(RELEASE_SUMS) . $(RELEASE_LEF)
-	python3 scripts/compare_lef.py $(RELEASE_LEF) $(ECO_LEF)
-
-# each check on a copy of its good input with one fault, where it must fail
-# with the message given
-RELEASE_SELFTEST_DIR := build/checks/release-selftest
-
-release-checks-selftest:
-	rm -rf $(RELEASE_SELFTEST_DIR)
-	mkdir -p $(RELEASE_SELFTEST_DIR)/build/synth $(RELEASE_SELFTEST_DIR)/build/flow/results/asap7/mipgen/base
-	python3 scripts/derive_faults.py netlist_flavor build/synth/mipgen.v $(RELEASE_SELFTEST_DIR)/build/synth/mipgen.v
-	for file in $(filter-out build/synth/mipgen.v,$(RELEASE_FILES)); do \
-		ln -s $(CURDIR)/$$file $(RELEASE_SELFTEST_DIR)/$$file; \
-	done
-	! scripts/check_release.sh $(RELEASE_SUMS) $(RELEASE_SELFTEST_DIR) $(RELEASE_FILES) > $(RELEASE_SELFTEST_DIR)/release.log 2>&1
-	grep -E '^check_release: FAIL build/synth/mipgen.v ' $(RELEASE_SELFTEST_DIR)/release.log
-	python3 scripts/derive_faults.py lef_pin $(RELEASE_LEF) $(RELEASE_SELFTEST_DIR)/mipgen.lef
-	! python3 scripts/compare_lef.py $(RELEASE_LEF) $(RELEASE_SELFTEST_DIR)/mipgen.lef > $(RELEASE_SELFTEST_DIR)/lef.log 2>&1
-	grep -E '^compare_lef: FAIL pin .* moved' $(RELEASE_SELFTEST_DIR)/lef.log
-	@echo "release-checks-selftest: both checks failed on their faults, as they must"
 
 ci:
 	scripts/ci.sh

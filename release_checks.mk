@@ -1,0 +1,72 @@
+.PHONY: check-release-1.0 check-release-1.1 check-lef check-lef-1250 release-checks-selftest
+
+# release 1.0 as rebuilt here against the checksums of the release build
+RELEASE_SUMS  := runs/release_1_0.sha256
+RELEASE_FILES := build/synth/mipgen.v build/flow/results/asap7/mipgen/base/6_final.v \
+	build/flow/results/asap7/mipgen/base/6_final.def
+
+check-release-1.0:
+	scripts/check_release.sh $(RELEASE_SUMS) . $(RELEASE_FILES)
+
+# release 1.1, the ECO database on the routed 1.0 one
+RELEASE_1_1_SUMS  := runs/release_1_1.sha256
+RELEASE_1_1_FILES := build/eco1/synth/mipgen.v build/eco1/flow/results/asap7/mipgen/base/6_final.v \
+	build/eco1/flow/results/asap7/mipgen/base/6_final.def
+
+check-release-1.1:
+	scripts/check_release.sh $(RELEASE_1_1_SUMS) . $(RELEASE_1_1_FILES)
+
+# The ECO must keep the 1.0 abstract. The 1.0 LEF is rebuilt by make views and
+# first held to its release checksum, then compared pin by pin.
+RELEASE_LEF := build/views/mipgen.lef
+ECO_LEF     := $(ECO_VIEWS_DIR)/mipgen.lef
+
+check-lef:
+	scripts/check_release.sh $(RELEASE_SUMS) . $(RELEASE_LEF)
+	python3 scripts/compare_lef.py $(RELEASE_LEF) $(ECO_LEF)
+
+# The speed grade must keep the outline, the pins and the open reserved M7
+# tracks of the 1.0 abstract. Its other obstructions may differ.
+GRADE1250_LEF ?= build/grade1250/views/mipgen.lef
+
+check-lef-1250:
+	scripts/check_release.sh $(RELEASE_SUMS) . $(RELEASE_LEF)
+	python3 scripts/compare_abstract.py $(RELEASE_LEF) $(GRADE1250_LEF)
+
+# each check on a copy of its good input with one fault, where it must fail
+# with the message given
+RELEASE_SELFTEST_DIR := build/checks/release-selftest
+RELEASE_1_1_FAULTY   := build/eco1/flow/results/asap7/mipgen/base/6_final.def
+
+release-checks-selftest:
+	rm -rf $(RELEASE_SELFTEST_DIR)
+	mkdir -p $(RELEASE_SELFTEST_DIR)/build/synth $(RELEASE_SELFTEST_DIR)/build/flow/results/asap7/mipgen/base
+	python3 scripts/derive_faults.py netlist_flavor build/synth/mipgen.v $(RELEASE_SELFTEST_DIR)/build/synth/mipgen.v
+	for file in $(filter-out build/synth/mipgen.v,$(RELEASE_FILES)); do \
+		ln -s $(CURDIR)/$$file $(RELEASE_SELFTEST_DIR)/$$file; \
+	done
+	! scripts/check_release.sh $(RELEASE_SUMS) $(RELEASE_SELFTEST_DIR) $(RELEASE_FILES) > $(RELEASE_SELFTEST_DIR)/release.log 2>&1
+	grep -E '^check_release: FAIL build/synth/mipgen.v ' $(RELEASE_SELFTEST_DIR)/release.log
+
+	mkdir -p $(RELEASE_SELFTEST_DIR)/build/eco1/synth $(RELEASE_SELFTEST_DIR)/build/eco1/flow/results/asap7/mipgen/base
+	python3 scripts/derive_faults.py m7_track $(RELEASE_1_1_FAULTY) $(RELEASE_SELFTEST_DIR)/$(RELEASE_1_1_FAULTY)
+	for file in $(filter-out $(RELEASE_1_1_FAULTY),$(RELEASE_1_1_FILES)); do \
+		ln -s $(CURDIR)/$$file $(RELEASE_SELFTEST_DIR)/$$file; \
+	done
+	! scripts/check_release.sh $(RELEASE_1_1_SUMS) $(RELEASE_SELFTEST_DIR) $(RELEASE_1_1_FILES) > $(RELEASE_SELFTEST_DIR)/release_1_1.log 2>&1
+	grep -E '^check_release: FAIL $(RELEASE_1_1_FAULTY) differs from release 1\.1$$' $(RELEASE_SELFTEST_DIR)/release_1_1.log
+
+	python3 scripts/derive_faults.py lef_pin $(RELEASE_LEF) $(RELEASE_SELFTEST_DIR)/mipgen.lef
+	! python3 scripts/compare_lef.py $(RELEASE_LEF) $(RELEASE_SELFTEST_DIR)/mipgen.lef > $(RELEASE_SELFTEST_DIR)/lef.log 2>&1
+	grep -E '^compare_lef: FAIL pin .* moved' $(RELEASE_SELFTEST_DIR)/lef.log
+
+	$(MAKE) --no-print-directory check-lef-1250 GRADE1250_LEF=$(ECO_LEF)
+	python3 scripts/derive_faults.py lef_pin $(ECO_LEF) $(RELEASE_SELFTEST_DIR)/mipgen_pin.lef
+	! $(MAKE) --no-print-directory check-lef-1250 GRADE1250_LEF=$(RELEASE_SELFTEST_DIR)/mipgen_pin.lef \
+		> $(RELEASE_SELFTEST_DIR)/abstract_pin.log 2>&1
+	grep -E '^compare_abstract: FAIL pin .* moved' $(RELEASE_SELFTEST_DIR)/abstract_pin.log
+	python3 scripts/derive_faults.py lef_m7_obstruction $(ECO_LEF) $(RELEASE_SELFTEST_DIR)/mipgen_m7.lef
+	! $(MAKE) --no-print-directory check-lef-1250 GRADE1250_LEF=$(RELEASE_SELFTEST_DIR)/mipgen_m7.lef \
+		> $(RELEASE_SELFTEST_DIR)/abstract_m7.log 2>&1
+	grep -E '^compare_abstract: FAIL 1 of 1175 reserved M7 tracks closed in .* by OBS M7 ' $(RELEASE_SELFTEST_DIR)/abstract_m7.log
+	@echo "release-checks-selftest: every check failed on its fault, as it must"
