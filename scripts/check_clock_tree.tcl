@@ -1,6 +1,6 @@
 # outline, utilization, clock skew and insertion delay of a layout at SS
 # usage: CHECK_DEF=final.def CHECK_NETLIST=mipgen.v [CHECK_SPEF=slow.spef] CHECK_SDC=func.sdc
-#   openroad -exit -no_init scripts/check_clock_tree.tcl
+#   [CHECK_UTILIZATION_MAX=0.62] [CHECK_MEAN_ARRIVAL_MAX=ps] openroad -exit -no_init scripts/check_clock_tree.tcl
 set failures 0
 
 foreach name {CHECK_DEF CHECK_NETLIST CHECK_SDC} {
@@ -15,6 +15,18 @@ if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" } {
   if { ![file readable $spef] } {
     puts "FAIL CHECK_SPEF $spef is not readable"
     exit 1
+  }
+}
+# limits of a level that replace or add to mipgen's
+set limits {}
+foreach name {CHECK_UTILIZATION_MAX CHECK_MEAN_ARRIVAL_MAX} {
+  dict set limits $name ""
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    if { ![string is double -strict $::env($name)] } {
+      puts "FAIL $name '$::env($name)' is not a number"
+      exit 1
+    }
+    dict set limits $name $::env($name)
   }
 }
 
@@ -73,9 +85,17 @@ if { [dict size $unknown] || $cell_area == 0 } {
   incr failures
 }
 set utilization [expr { ($cell_area + $macro_area) / $core_area }]
-set line [format "utilization %.2f%%, planned 54%% within 0.5 (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
-  [expr { 100 * $utilization }] $cell_area $macro_area $core_area]
-if { abs($utilization - 0.54) <= 0.005 } {
+set utilization_max [dict get $limits CHECK_UTILIZATION_MAX]
+if { $utilization_max eq "" } {
+  set line [format "utilization %.2f%%, planned 54%% within 0.5 (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
+    [expr { 100 * $utilization }] $cell_area $macro_area $core_area]
+  set met [expr { abs($utilization - 0.54) <= 0.005 }]
+} else {
+  set line [format "utilization %.2f%%, at most %g%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
+    [expr { 100 * $utilization }] [expr { 100 * $utilization_max }] $cell_area $macro_area $core_area]
+  set met [expr { $utilization <= $utilization_max }]
+}
+if { $met } {
   puts "ok   $line"
 } else {
   puts "FAIL $line"
@@ -195,6 +215,18 @@ foreach clock {clk_core pclk} {
   }
   if { $on_port } {
     puts "info $clock: $on_port registers sit on the port net, with no clock tree above them"
+  }
+
+  # mean arrival held to a level's limit
+  set mean_max [dict get $limits CHECK_MEAN_ARRIVAL_MAX]
+  if { $clock eq "clk_core" && $mean_max ne "" } {
+    set line [format "clk_core mean arrival %.1f ps at %d registers, limit %.1f ps" $mean [llength $late] $mean_max]
+    if { $mean <= $mean_max } {
+      puts "ok   $line"
+    } else {
+      puts "FAIL $line"
+      incr failures
+    }
   }
 
   # port registers on the west and east edges within 30 ps of the mean

@@ -1,5 +1,6 @@
 # floorplan and scan targets of the placed block
-# usage: CHECK_DEF=placed.def CHECK_NETLIST=mipgen.v openroad -exit -no_init scripts/check_floorplan.tcl
+# usage: CHECK_DEF=placed.def CHECK_NETLIST=mipgen.v [CHECK_CONFIG=config.mk] [CHECK_REFERENCE_DEF=release.def]
+#   openroad -exit -no_init scripts/check_floorplan.tcl
 set root [file normalize [file join [file dirname [info script]] ..]]
 set failures 0
 set checks 0
@@ -24,19 +25,43 @@ proc expect { condition message } {
   }
 }
 
-# flow settings
+# flow settings, from a level's own file when CHECK_CONFIG names one
 set settings {}
-set config [open [file join $root flow config.mk]]
-foreach line [split [read $config] "\n"] {
-  if { [regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
+set config_path [file join $root flow config.mk]
+set config_name flow/config.mk
+if { [info exists ::env(CHECK_CONFIG)] && $::env(CHECK_CONFIG) ne "" } {
+  set config_path $::env(CHECK_CONFIG)
+  set config_name "$config_path or the files it includes"
+}
+proc read_settings { path } {
+  global settings
+  if { [catch { open $path } config] } {
+    puts "FAIL settings $path cannot be read"
+    exit 1
+  }
+  set lines [split [read $config] "\n"]
+  close $config
+  foreach line $lines {
+    if { [regexp {^include\s+(.*?)\s*$} $line -> included] } {
+      # the one make idiom the settings use to name their own folder
+      set included [string map [list {$(dir $(lastword $(MAKEFILE_LIST)))} "[file dirname $path]/"] $included]
+      if { [string first {$} $included] >= 0 } {
+        puts "FAIL $path: include $included cannot be followed"
+        exit 1
+      }
+      read_settings [file normalize $included]
+    } elseif { [regexp {^export\s+(\w+)\s*(\??)=\s*(.*?)\s*$} $line -> name conditional value] } {
+      if { $conditional eq "" || ![dict exists $settings $name] } {
+        dict set settings $name $value
+      }
+    }
   }
 }
-close $config
+read_settings $config_path
 proc setting { name } {
-  global settings
+  global settings config_name
   if { ![dict exists $settings $name] } {
-    fail "flow/config.mk sets no $name"
+    fail "$config_name sets no $name"
     return ""
   }
   return [dict get $settings $name]
@@ -77,6 +102,123 @@ proc area_of { master } {
   expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }
 }
 
+# the reference layout, when given: its units, die, rows, macros and pins as its
+# DEF states them, read up to the end of its components and pins
+proc turn { orient x y } {
+  switch -- $orient {
+    N { list $x $y }
+    S { list [expr { -$x }] [expr { -$y }] }
+    W { list [expr { -$y }] $x }
+    E { list $y [expr { -$x }] }
+    FN { list [expr { -$x }] $y }
+    FS { list $x [expr { -$y }] }
+    FW { list $y $x }
+    FE { list [expr { -$y }] [expr { -$x }] }
+    default { return -code error "unknown orientation $orient" }
+  }
+}
+
+proc reference_pin { statement } {
+  set shapes {}
+  set pending {}
+  set items [regexp -all -inline {\+\s*(PORT)|\+\s*LAYER\s+(\S+)[^(]*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)|\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)|\+\s*(POLYGON|VIA)\M} $statement]
+  foreach {all port layer x1 y1 x2 y2 status x y orient other} $items {
+    if { $other ne "" } {
+      return unreadable
+    } elseif { $layer ne "" } {
+      lappend pending [list $layer $x1 $y1 $x2 $y2]
+    } elseif { $status ne "" } {
+      foreach shape $pending {
+        lassign $shape layer x1 y1 x2 y2
+        lassign [turn $orient $x1 $y1] a b
+        lassign [turn $orient $x2 $y2] c d
+        lappend shapes [list $layer [expr { min($a, $c) + $x }] [expr { min($b, $d) + $y }] \
+                          [expr { max($a, $c) + $x }] [expr { max($b, $d) + $y }]]
+      }
+      set pending {}
+    }
+  }
+  if { [llength $pending] } {
+    return unplaced
+  }
+  lsort $shapes
+}
+
+proc read_reference { path } {
+  global psum_name stage_name
+  if { [catch { open $path } stream] } {
+    puts "FAIL CHECK_REFERENCE_DEF $path cannot be read"
+    exit 1
+  }
+  set reference [dict create units "" die "" rows {} macros {} pins {}]
+  set section ""
+  set statement ""
+  set ends 0
+  while { [gets $stream line] >= 0 } {
+    if { $section eq "" } {
+      if { [regexp {^\s*(COMPONENTS|PINS)\s+\d+\s*;} $line -> section] } {
+        continue
+      }
+      if { [regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units] } {
+        dict set reference units $units
+      } elseif { [regexp {^\s*DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;} $line -> x1 y1 x2 y2] } {
+        dict set reference die [list $x1 $y1 $x2 $y2]
+      } elseif { [regexp {^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)(?:\s+STEP\s+(-?\d+)\s+(-?\d+))?} \
+                    $line -> site x y columns rows step_x step_y] } {
+        dict lappend reference rows [list $site $x $y $columns $rows $step_x $step_y]
+      }
+      continue
+    }
+    if { [regexp {^\s*END\s+(COMPONENTS|PINS)\s*$} $line] } {
+      set section ""
+      if { [incr ends] == 2 } {
+        break
+      }
+      continue
+    }
+    append statement $line " "
+    if { [string first ";" $line] < 0 } {
+      continue
+    }
+    if { $section eq "PINS" && [regexp {^\s*-\s+(\S+)} $statement -> name] } {
+      dict set reference pins $name [reference_pin $statement]
+    } elseif { $section eq "COMPONENTS" && ([string first $psum_name $statement] >= 0 || [string first $stage_name $statement] >= 0) &&
+               [regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> name master] && $master in [list $psum_name $stage_name] } {
+      set place [list UNPLACED "" "" ""]
+      regexp {\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)} $statement -> status x y orient
+      if { [info exists status] } {
+        set place [list $status $x $y $orient]
+        unset status
+      }
+      dict set reference macros $name [list $master {*}$place]
+    }
+    set statement ""
+  }
+  close $stream
+  if { $ends != 2 || [dict get $reference units] eq "" || [dict get $reference die] eq "" || [llength [dict get $reference rows]] == 0 } {
+    puts "FAIL $path: no UNITS, DIEAREA, ROW, COMPONENTS or PINS read"
+    exit 1
+  }
+  return $reference
+}
+
+set reference_def ""
+if { [info exists ::env(CHECK_REFERENCE_DEF)] && $::env(CHECK_REFERENCE_DEF) ne "" } {
+  set reference_def $::env(CHECK_REFERENCE_DEF)
+  set reference [read_reference $reference_def]
+  if { [dict get $reference units] != $dbu } {
+    puts "FAIL $reference_def has [dict get $reference units] units a micron, the layout $dbu"
+    exit 1
+  }
+  puts "info reference layout $reference_def"
+}
+proc box_text { box } {
+  format "%.3f %.3f %.3f %.3f" {*}[lmap value $box { um $value }]
+}
+proc some { names } {
+  expr { [llength $names] ? " ([join [lrange $names 0 4] " "][expr { [llength $names] > 5 ? " ..." : "" }])" : "" }
+}
+
 # routing layers
 expect {[setting MIN_ROUTING_LAYER] in {M1 M2}} "lowest signal layer [setting MIN_ROUTING_LAYER]"
 expect {[setting MAX_ROUTING_LAYER] eq "M7"} "highest signal layer [setting MAX_ROUTING_LAYER]"
@@ -85,12 +227,47 @@ expect {[setting MIN_CLK_ROUTING_LAYER] in {M1 M2 M3 M4 M5 M6 M7}} "clock layers
 # outline
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-# the die, margins included, is the block's outline at the top: 1.6:1 within one
-# site's width
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-expect {abs([$die dx] - [setting MIPGEN_ASPECT] * [$die dy]) <= $site_width} \
-  [format "die %.3f x %.3f um, aspect %.4f; core %.3f x %.3f um" [um [$die dx]] [um [$die dy]] \
-    [expr { double([$die dx]) / [$die dy] }] $core_width $core_height]
+if { $reference_def eq "" } {
+  # the die, margins included, is the block's outline at the top: 1.6:1 within one
+  # site's width
+  expect {abs([$die dx] - [setting MIPGEN_ASPECT] * [$die dy]) <= $site_width} \
+    [format "die %.3f x %.3f um, aspect %.4f; core %.3f x %.3f um" [um [$die dx]] [um [$die dy]] \
+      [expr { double([$die dx]) / [$die dy] }] $core_width $core_height]
+} else {
+  # a level on a fixed outline keeps the reference's die and rows exactly
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  expect {$die_box eq [dict get $reference die]} \
+    "die [box_text $die_box] um, reference [box_text [dict get $reference die]] um"
+  set reference_core {}
+  foreach row [dict get $reference rows] {
+    lassign $row site_name x y columns rows step_x step_y
+    set site NULL
+    foreach lib [$db getLibs] {
+      if { [set site [$lib findSite $site_name]] ne "NULL" } {
+        break
+      }
+    }
+    if { $site eq "NULL" } {
+      fail "reference row site $site_name unknown to the LEFs"
+      break
+    }
+    if { $step_x eq "" } {
+      lassign {0 0} step_x step_y
+    }
+    set row_box [list $x $y [expr { $x + ($columns - 1) * $step_x + [$site getWidth] }] \
+                   [expr { $y + ($rows - 1) * $step_y + [$site getHeight] }]]
+    if { $reference_core eq "" } {
+      set reference_core $row_box
+    } else {
+      lassign $reference_core x1 y1 x2 y2
+      set reference_core [list [expr { min($x1, [lindex $row_box 0]) }] [expr { min($y1, [lindex $row_box 1]) }] \
+                            [expr { max($x2, [lindex $row_box 2]) }] [expr { max($y2, [lindex $row_box 3]) }]]
+    }
+  }
+  set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  expect {$core_box eq $reference_core} "core [box_text $core_box] um, reference [box_text $reference_core] um"
+}
 expect {abs([um [expr { [$core xMin] - [$die xMin] }]] - [setting CORE_MARGIN]) < 0.001 &&
         abs([um [expr { [$die yMax] - [$core yMax] }]] - [setting CORE_MARGIN]) < 0.001} \
   "core margin [setting CORE_MARGIN] um"
@@ -124,8 +301,15 @@ foreach line [split [read $netlist] "\n"] {
 close $netlist
 expect {[dict size $unknown] == 0} "netlist cells all known to the LEFs [dict keys $unknown]"
 set utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
-expect {abs($utilization - [setting MIPGEN_UTILIZATION]) <= 0.005} \
-  [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2)" [expr { 100 * $utilization }] $cell_area $macro_area]
+if { [dict exists $settings MIPGEN_UTILIZATION_MAX] } {
+  set cap [setting MIPGEN_UTILIZATION_MAX]
+  expect {[string is double -strict $cap] && $utilization <= $cap} \
+    [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2), at most %s%%" [expr { 100 * $utilization }] \
+      $cell_area $macro_area [expr { [string is double -strict $cap] ? [format %g [expr { 100 * $cap }]] : "'$cap'" }]]
+} else {
+  expect {abs($utilization - [setting MIPGEN_UTILIZATION]) <= 0.005} \
+    [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2)" [expr { 100 * $utilization }] $cell_area $macro_area]
+}
 
 # macros
 set psum {}
@@ -188,6 +372,37 @@ foreach inst $macros {
   expect {[off_track $inst] == 0} "$name signal pins on M4 tracks"
   expect {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} \
     "$name inside the core"
+}
+
+# macro places and orientations of the reference
+if { $reference_def ne "" } {
+  set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+  set reference_macros [dict get $reference macros]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set name [$inst getName]
+    set here [list [[$inst getMaster] getName] {*}[lmap value [$inst getLocation] { format %.3f [um $value] }] [$inst getOrient]]
+    set here_text "[lrange $here 1 2] um, [lindex $here 3]"
+    if { ![dict exists $reference_macros $name] } {
+      fail "$name at $here_text is no macro of the reference"
+      continue
+    }
+    lassign [dict get $reference_macros $name] master status x y orient
+    set there [list $master]
+    if { $status ne "UNPLACED" } {
+      lappend there [format %.3f [um $x]] [format %.3f [um $y]] [expr { [dict exists $orients $orient] ? [dict get $orients $orient] : $orient }]
+    }
+    set there_text [expr { [llength $there] == 4 ? "[lrange $there 1 2] um, [lindex $there 3]" : "unplaced" }]
+    if { $here eq $there } {
+      pass "$name at $here_text, as in the reference"
+    } else {
+      fail "$name at $here_text ([lindex $here 0]), reference $there_text ([lindex $there 0])"
+    }
+    dict unset reference_macros $name
+  }
+  expect {[dict size $reference_macros] == 0} "every macro of the reference present[some [dict keys $reference_macros]]"
 }
 
 # staging memories: pins west (R0), flush with the east edge, one above the other
@@ -295,30 +510,80 @@ expect {[llength $wrong] == 0} "pin sides [lrange $wrong 0 5]"
 set clock [pin_box clk_core]
 expect {abs(([lindex $clock 1] + [lindex $clock 3]) / 2 - $centre) <= round(0.5 * $dbu)} "clk_core at the south centre"
 
+# every pin's shapes, layers and places as in the reference
+if { $reference_def ne "" } {
+  set reference_pins [dict get $reference pins]
+  set differ {}
+  set extra {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set shapes [lsort $shapes]
+    if { ![dict exists $reference_pins $name] } {
+      lappend extra $name
+      continue
+    }
+    set there [dict get $reference_pins $name]
+    dict unset reference_pins $name
+    if { $shapes eq $there } {
+      continue
+    }
+    lappend differ $name
+    if { [llength $differ] <= 5 } {
+      set here_text [expr { [llength $shapes] ? "[lindex $shapes 0 0] [box_text [lrange [lindex $shapes 0] 1 4]]" : "no shape" }]
+      set there_text [expr { [llength $there] && [llength [lindex $there 0]] == 5 ?
+                             "[lindex $there 0 0] [box_text [lrange [lindex $there 0] 1 4]]" : $there }]
+      puts "info pin $name: $here_text um ([llength $shapes] shapes), reference $there_text um ([llength $there] shapes)"
+    }
+  }
+  set compared [expr { [llength [$block getBTerms]] - [llength $extra] }]
+  expect {[llength $differ] == 0 && [llength $extra] == 0 && [dict size $reference_pins] == 0} \
+    "[llength $differ] of $compared pins differ from the reference in shape, layer or place[some $differ],\
+ [dict size $reference_pins] missing[some [dict keys $reference_pins]], [llength $extra] extra[some $extra]"
+}
+
 # M7 reservation: a blockage one minimum wire wide on every reserved track, no other
 set m7 [$tech findLayer M7]
-set reserved {}
-set stray 0
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if { [$box getTechLayer] ne $m7 } {
-    continue
-  }
-  set width [$box getDX]
-  set centre_x [expr { ([$box xMin] + [$box xMax]) / 2 - [$die xMin] }]
-  if { $width != [$m7 getWidth] || ($centre_x - 16) % 192 != 0 || [$box yMin] > [$die yMin] || [$box yMax] < [$die yMax] } {
-    incr stray
-  } else {
-    dict set reserved $centre_x 1
+set routed 0
+foreach net [$block getNets] {
+  if { [$net getWire] ne "NULL" } {
+    set routed 1
+    break
   }
 }
-set missing 0
-for { set x 16 } { $x + 16 <= [$die dx] } { incr x 192 } {
-  if { ![dict exists $reserved $x] } {
-    incr missing
+if { $routed } {
+  # the routed layout no longer carries the blockages, so its M7 shapes are left
+  # to the M7 check
+  puts "info M7 blockages not judged on a routed layout ([llength [$block getObstructions]] blockages of any layer); the M7 check judges its M7 shapes"
+} else {
+  set reserved {}
+  set stray 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [$box getTechLayer] ne $m7 } {
+      continue
+    }
+    set width [$box getDX]
+    set centre_x [expr { ([$box xMin] + [$box xMax]) / 2 - [$die xMin] }]
+    if { $width != [$m7 getWidth] || ($centre_x - 16) % 192 != 0 || [$box yMin] > [$die yMin] || [$box yMax] < [$die yMax] } {
+      incr stray
+    } else {
+      dict set reserved $centre_x 1
+    }
   }
+  set missing 0
+  for { set x 16 } { $x + 16 <= [$die dx] } { incr x 192 } {
+    if { ![dict exists $reserved $x] } {
+      incr missing
+    }
+  }
+  expect {$missing == 0 && $stray == 0} "M7 blockages on [dict size $reserved] reserved tracks, $missing missing, $stray other"
 }
-expect {$missing == 0 && $stray == 0} "M7 blockages on [dict size $reserved] reserved tracks, $missing missing, $stray other"
 
 # scan: follow every chain from its scan_in port
 proc driver_of { net } {

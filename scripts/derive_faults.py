@@ -95,6 +95,37 @@ def old_outline(text):
     return text[:match.start()] + "DIEAREA ( 0 0 ) ( %d %d ) ;" % (width, height) + text[match.end():]
 
 
+def def_units(text):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not units:
+        raise SystemExit("FAIL no UNITS statement")
+    return int(units.group(1))
+
+
+# the first partial-sum memory one site (0.054 um) west of its place
+def macro_moved(text):
+    units = def_units(text)
+    match = re.search(r"^\s*- (\S+) fakeram_256x64 \+ (?:FIXED|PLACED) \( (-?\d+) -?\d+ \) \S+ ;", text, re.M)
+    if not match:
+        raise SystemExit("FAIL no placed partial-sum memory")
+    x = int(match.group(2))
+    moved = x - round(0.054 * units)
+    print("macro: %s moved from x %.3f to %.3f um" % (match.group(1), x / units, moved / units))
+    return text[:match.start(2)] + str(moved) + text[match.end(2):]
+
+
+# tile_tdata[0] 0.048 um lower on the west edge
+def pin_moved(text):
+    units = def_units(text)
+    match = re.search(r"^\s*- tile_tdata\[0\] \+ NET [^;]*?\+ (?:FIXED|PLACED) \( -?\d+ (-?\d+) \)", text, re.M)
+    if not match:
+        raise SystemExit("FAIL no placed pin tile_tdata[0]")
+    y = int(match.group(1))
+    moved = y - round(0.048 * units)
+    print("pin: tile_tdata[0] moved from y %.3f to %.3f um" % (y / units, moved / units))
+    return text[:match.start(1)] + str(moved) + text[match.end(1):]
+
+
 def components(text):
     match = section(text, "COMPONENTS")
     entries = re.findall(r"[^;]*;\n?", match.group(2))
@@ -212,6 +243,17 @@ def loop_exception(text):
     return text + "set_multicycle_path 2 -setup -to [get_cells u_reduce.l5_sum_q*]\n"
 
 
+# every standard cell of the netlist instantiated once more, unconnected, which
+# doubles the cell area
+def cell_copies(text):
+    masters = re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+(?:\\\S+|\w+)\s*\(", text, re.M)
+    if not masters:
+        raise SystemExit("FAIL no standard cells")
+    print("netlist: %d standard cells instantiated twice" % len(masters))
+    return add_before_end(text, "".join("  %s fault_copy_%d ();\n" % (master, index)
+                                        for index, master in enumerate(masters)))
+
+
 # one cell of the netlist in another flavor, a one-line change
 def netlist_flavor(text):
     match = re.search(r"^(\s*\w+_ASAP7_75t_)L(\s+(\\\S+|\w+)\s*\()", text, re.M)
@@ -235,19 +277,34 @@ def lef_pin(text):
     return text[:start] + rect + text[match.end(4):]
 
 
+# a minimum-width M7 obstruction 1 um long on the 101st reserved track
+def lef_m7_obstruction(text):
+    match = re.search(r"^  OBS\n(?:(?!  END).*\n)*?(\s*LAYER M7 ;\n)", text, re.M)
+    if not match:
+        raise SystemExit("FAIL no M7 obstruction")
+    centre = 0.016 + 0.192 * 100
+    rect = "     RECT  %.3f 70 %.3f 71 ;\n" % (centre - 0.016, centre + 0.016)
+    print("lef: M7 obstruction on the reserved track at x %.3f um" % centre)
+    return text[:match.end(1)] + rect + text[match.end(1):]
+
+
 FAULTS = {
     "scan_enable": scan_enable,
     "gate_enable": gate_enable,
     "control_x": control_x,
     "core_rows": core_rows,
     "old_outline": old_outline,
+    "macro_moved": macro_moved,
+    "pin_moved": pin_moved,
     "clock_delay": clock_delay,
     "slvt_share": slvt_share,
     "m7_track": m7_track,
     "loop_period": loop_period,
     "loop_exception": loop_exception,
+    "cell_copies": cell_copies,
     "netlist_flavor": netlist_flavor,
     "lef_pin": lef_pin,
+    "lef_m7_obstruction": lef_m7_obstruction,
 }
 
 
