@@ -11,3 +11,9 @@ export MIPGEN_DIE_AREA        = 0 0 225.504 140.940
 export MIPGEN_CORE_AREA       = 1.080 1.080 224.424 139.860
 export MIPGEN_UTILIZATION_MAX = 0.62
 export FOOTPRINT_TCL          = $(MIPGEN_GRADE_DIR)/floorplan.tcl
+
+
+# repair
+# ps past the limits that repair aims for, for margin at sign-off after routing
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN  = 15
