@@ -24,12 +24,6 @@ run() {
 run tables make --no-print-directory check-tables
 run function make --no-print-directory ci-function
 run synthesis make --no-print-directory synth
-run placement make --no-print-directory ci-placed
-run placed make --no-print-directory ci-placed-checks
-run floorplan make --no-print-directory ci-floorplan
-run early make --no-print-directory ci-early
-run equivalence make --no-print-directory ci-equiv
-run selftest make --no-print-directory checks-selftest CHECK_LAYOUT=3_place
 
 # ECO 1, on the patched sources and its synthesized netlist
 run eco-sources make --no-print-directory eco-src
@@ -37,6 +31,18 @@ run eco-function make --no-print-directory ci-eco-function
 run eco-synthesis make --no-print-directory eco-synth
 run eco-equivalence make --no-print-directory eco-equiv
 run eco-early make --no-print-directory ci-eco-early
+
+# the speed grade mipgen_1250, on its patched sources and its placed layout
+run grade-sources make --no-print-directory grade-src
+run grade-function make --no-print-directory ci-grade-function
+run grade-synthesis make --no-print-directory grade-synth
+run grade-placement make --no-print-directory ci-grade-placed
+run grade-placed make --no-print-directory ci-grade-placed-checks
+run grade-floorplan make --no-print-directory ci-grade-floorplan
+run grade-early make --no-print-directory ci-grade-early
+run grade-equivalence make --no-print-directory ci-grade-equiv
+run grade-selftest make --no-print-directory ci-grade-selftest
+run grade-checks-selftest make --no-print-directory ci-grade-checks-selftest
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
