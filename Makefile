@@ -24,7 +24,7 @@ include tools/checks.mk
 include release_checks.mk
 
 .PHONY: help tables check-tables bench signoff release checks checks-selftest ci clean images \
-	eco-src
+	eco-src grade-images
 
 help:
 	@echo "make ci            what continuous integration runs (README, Test)"
@@ -58,6 +58,7 @@ help:
 	@echo "make release-checks-selftest  the rebuild and LEF checks on faulty copies"
 	@echo "make tables        regenerate the sRGB tables from the reference model"
 	@echo "make images        the pictures of the final and the placed layout in doc/images"
+	@echo "make grade-images  the same pictures of the speed grade"
 
 tables:
 	tclsh scripts/gen_tables.tcl
@@ -133,6 +134,11 @@ ci:
 images: flow-finish flow-placed-def
 	python3 scripts/final_image.py $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def doc/images/mipgen_final.png 720
 	python3 scripts/unit_image.py $(FLOW_RESULTS)/3_place.def doc/images/mipgen_units.png 1000
+
+# the same two pictures of the speed grade
+grade-images: grade-finish grade-placed-def
+	python3 scripts/final_image.py $(GRADE_FLOW_RESULTS)/6_final.gds $(GRADE_FLOW_RESULTS)/6_final.def doc/images/mipgen_1250_final.png 720
+	python3 scripts/unit_image.py $(GRADE_FLOW_RESULTS)/3_place.def doc/images/mipgen_1250_units.png 1000
 
 clean:
 	rm -rf build/*

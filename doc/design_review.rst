@@ -317,3 +317,62 @@ scripts.
      - minor
      - The crossing in signoff/mipgen_eco1.toml names target_gamma_q too.
      - sign-off crossings of mipgen_eco1
+
+Speed grade 1,250 MHz
+=====================
+
+The 1,250 MHz level of release 1.2 (*RIME-MIPGEN specification*, section Speed grade
+1,250 MHz) had the same kind of review, on the speed-grade plan and the released
+design's documents, RTL, testbench and scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The commit confirm is counted in clk_core cycles and lands 4.8 ns after req
+       rises at 800 ps, before the APB write completes, so a tile taken at the last
+       edge before the write completed gets the new set. At 0.8 ns every edge of the
+       bench's clocks lies on a 0.1 ns grid, and the commit-beside-tile search never
+       ends.
+     - serious
+     - The confirm waits one cycle more (7 edges, 5.6 ns), in the level's own RTL
+       patch. The bench patch starts pclk 75 ps later, off the grid. Because 5 ns is
+       6.25 clk_core periods, the tile's first beat can then fall at only four leads
+       0.2 ns apart, so the commits test rotates through four windows in place of
+       eight.
+     - +test=commits at 0.8 ns fails on the 1.1 RTL (a tile taken 0.075 ns before
+       the write completed used the new set) and passes on the level's RTL
+       (runs/grade1250_function.rst); sign-off bench, gatesim, coverage and mutants
+       of mipgen_1250 at 0.8 ns
+   * - S2
+     - The floorplan check holds utilization within 0.5% of 54%, and the floorplan
+       script derives the die from the netlist, so more cell area grows the die past
+       the outline goal and the frozen pins.
+     - serious
+     - The level takes 1.0's die and core as given (grade1250/config.mk). Its
+       floorplan check holds die, core, every pin and every macro place equal to
+       1.0's and caps utilization at 62%. The first synthesis at 800 ps gives 54.08%.
+     - make grade-checks (floorplan); make grade-checks-selftest (a moved macro, a
+       moved pin, the old die and an inflated netlist each fail); sign-off frozen
+       outline, ports, pins and pin order
+   * - S3
+     - A new clock tree changes the insertion delay that the top balances to, so the
+       top cannot swap the views alone.
+     - serious
+     - The integration notes give the level's mean arrival per corner beside 1.0's,
+       and the tree is held at or below 1.0's at SS.
+     - sign-off clocks of mipgen_1250 (mean arrival per corner); make grade-checks
+       (mean arrival against 1.0's by the same measure)
+   * - S4
+     - Freezing M8 and M9 forbids moving the SRAMs, whose supply stacks end there.
+     - serious
+     - The eight SRAMs stay at their 1.0 places and orientations, placed by
+       mipgen's own macro script in the same core.
+     - sign-off frozen layers M8 and M9 of mipgen_1250; make grade-checks
+       (macro places and orientations equal to 1.0's)

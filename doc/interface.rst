@@ -585,6 +585,33 @@ can hold its admission (see Throughput). Every tile uses one set for all of its 
 because the enable, last level and GAMMA are copied into the tile's record when the
 tile is admitted.
 
+The old-set rule rests on the time from req's rise at the core to the new set. req
+rises at the pclk edge that ends the write's setup cycle, and the write completes
+5 ns later, at the end of its second access cycle. The core counts its confirmation in
+clk_core cycles from the first edge of req's synchronizer, and the count depends on the
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - clk_core period
+     - New set after the first synchronizer edge
+     - Earliest after req rises
+   * - 1.0, 1.1
+     - 889 ps
+     - 6 edges
+     - 5.33 ns
+   * - 1.2 (mipgen_1250)
+     - 800 ps
+     - 7 edges
+     - 5.6 ns
+
+Both lie after the write completes. Six edges at 800 ps would be 4.8 ns, and a tile
+taken at the last edge before the write completed would get the new set. The extra
+cycle leaves a commit well inside its 12 pclk cycles: at 800 ps a commit closes 5 pclk
+cycles after its write.
+
 The core also requests a commit by itself. Its request is a core flop that is 0 while
 the core is in reset, rises in the first cycle after the core reset ends, and clears
 when a commit is confirmed. The APB side opens a commit whenever it sees that request

@@ -961,3 +961,123 @@ the new.
 
 On the patched RTL all twelve runs pass, in 19 s in all. The patched bench fails four
 runs on the 1.0 RTL (gamma, gamma_surface, apb_reset and commits), as it must.
+
+
+Speed grade 1,250 MHz
+=====================
+
+Release 1.2 is the same block in a faster bin, mipgen_1250: clk_core at 800 ps
+(1,250 MHz) at SS, 0.63 V and 100 C, with every other limit of mipgen unchanged. At
+L = 4 a tile still takes 256 cycles, so the input carries 20 GB/s. It is a new
+implementation of release 1.1's function, not an ECO, and a drop-in for the top: the
+outline, pins, pin order, SRAM places, M7 reservation and the M8 and M9 grid with its
+supply pins are those of release 1.0. Its timing views and clock insertion delay are
+its own.
+
+Sources and build
+-----------------
+
+The level's sources are the released ones with ECO 1's patches and then the level's
+own (grade1250/rtl.patch, grade1250/tb.patch), copied into build/grade1250/src. Its
+design description, constraints, layout settings and hooks are in grade1250/, and its
+synthesis and layout write into build/grade1250 only, so releases 1.0 and 1.1 rebuild
+from their own sources unchanged. The functional constraints are mipgen's with the
+800 ps period; the shift constraints are mipgen's own.
+
+Clock and budgets
+-----------------
+
+The port budgets keep their absolute values, measured from the mean clock arrival as
+in mipgen, because they are the neighbours' own delays. The paths inside lose the whole
+89 ps.
+
+.. list-table:: Inside share of the port budgets at 800 ps
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Inside
+     - Covers
+   * - tile_* inputs and tile_tready
+     - 373 ps
+     - 800 - 400 - 27
+   * - mip_*
+     - 328 ps
+     - 800 - 445 - 27
+   * - apb_*
+     - 2,350 ps
+     - 5,000 - 2,500 - 150, as in mipgen
+   * - scan_* in func
+     - 373 ps
+     - half of 800, less 27
+   * - every port in shift
+     - 4,973 ps
+     - as in mipgen
+
+Commit confirm
+--------------
+
+The confirm of a configuration commit is counted in clk_core cycles. At 889 ps the new
+set lands 6 edges after the first synchronizer edge, at least 5.33 ns after req rises
+and so after the APB write that raised req completes, 5 ns after the rise. At 800 ps
+the same count gives 4.8 ns, and a tile taken at the last edge before the write
+completes would get the new set. In the level's RTL the confirm waits one cycle more
+(confirm_count_q reaches 5), so the new set lands 7 edges after the first synchronizer
+edge, at least 5.6 ns after req rises. The rule and its dependence on the period are
+given in *RIME-MIPGEN interface*, section Configuration commit. A commit closes 5 pclk
+cycles after its write, within the 12 that the interface allows. Throughput is
+unchanged.
+
+Outline and area
+----------------
+
+The die (225.504 x 140.940 um) and core (223.344 x 138.780 um) are taken from release
+1.0 as given, not derived from the netlist (grade1250/floorplan.tcl). The SRAMs are
+placed by mipgen's macro script in the same core, so they land at their 1.0 places and
+orientations, and their supply via stacks and the M8 and M9 layers repeat exactly.
+Utilization by the plan's definition (every flop as its scan replacement, plus the
+SRAMs, over the core) is held at or below 62%.
+
+.. list-table:: Area against release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 at 889 ps
+     - mipgen_1250 at 800 ps
+   * - synthesized cells
+     - 55,222
+     - 55,433 (+0.4%)
+   * - scan netlist cell area
+     - 9,406.8 um2
+     - 9,436.9 um2 (+0.3%)
+   * - utilization, plan's definition
+     - 53.98%
+     - 54.08%
+   * - placed and routed cell area with SRAMs
+     - 17,588 um2
+     - 17,744 um2 (+0.9%)
+
+The 62% cap left room for 26% more cell area. Synthesis at the real period used 0.3%.
+
+Where the time came from
+------------------------
+
+On the 1.0 layout moved to 800 ps the worst setup path, a level-2 encode lane, needed
+839 ps, the level-4 running-sum loop stood at -10 ps and the level-5 loop at +3 ps.
+The plan ordered the fixes by cost: synthesis and repair at the real period, a clock
+tree steered away from the loops and the encode lanes, SLVT on critical paths,
+placement of the datapaths by their flow, and RTL last. The first fix closed the level:
+synthesized and repaired at 800 ps from the start, every path class met the period
+with the flow's own tree (runs/grade1250_closure.rst). Repair aims 20 ps past the
+period and 15 ps past the hold limit, which gave the routed block 33.7 ps of setup
+slack at SS where repair to the limit gave 22.0 ps. A buffer ahead of each encode
+lane's last clock gate, as useful skew for the worst class, gained nothing after repair
+and was not kept. The running sums stay single-cycle loops with no exception.
+
+Clock tree
+----------
+
+The tree is mipgen's: built by the flow with 25 ps of skew allowed, the SRAM clock pins
+on the earlier tap, and the port registers within 30 ps of the mean arrival. Its mean
+arrival at the registers is held at or below release 1.0's at SS, so the top's
+balancing to the block does not lengthen its own tree.

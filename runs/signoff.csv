@@ -15,6 +15,22 @@ mipgen,synth_cells,55214
 mipgen,tile_cycles_x_lanes,1023.99
 mipgen,timed_endpoints,62880
 mipgen,wire_length_um,415907
+mipgen_1250,bench_lanes,4
+mipgen_1250,bench_tile_cycles,255.999
+mipgen_1250,cell_area_um2,10309.7
+mipgen_1250,core_area_um2,30995.7
+mipgen_1250,die_area_um2,31782.5
+mipgen_1250,excepted_endpoints,1618
+mipgen_1250,exceptions,20
+mipgen_1250,hold_slack_ns,0.00734
+mipgen_1250,max_delays_ns,15.8
+mipgen_1250,period_ns,0.8
+mipgen_1250,power_mw,73.595
+mipgen_1250,setup_slack_ns,0.033674
+mipgen_1250,synth_cells,55425
+mipgen_1250,tile_cycles_x_lanes,1023.99
+mipgen_1250,timed_endpoints,62976
+mipgen_1250,wire_length_um,419553
 mipgen_eco1,bench_lanes,4
 mipgen_eco1,bench_tile_cycles,255.999
 mipgen_eco1,cell_area_um2,10181.4
