@@ -354,3 +354,73 @@ figures below come from run release-1.1 (``runs/release_1_1.rst``), its views an
        added and 7 removed inside the block
    * - LEF, GDS outline, pins, supplies
      - unchanged; the LEF is the same file as 1.0's
+
+
+Release 1.2
+===========
+
+Release 1.2 is the speed grade mipgen_1250: release 1.1's function with clk_core at
+800 ps (1,250 MHz) at SS, a new layout in release 1.0's slot (*RIME-MIPGEN
+specification*, section Speed grade 1,250 MHz). For the top it is a drop-in in the
+floorplan and the power grid, and a new set of timing views. The figures below come
+from run release-1.2 (``runs/release_1_2.rst``), its views and its ``make
+grade-checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change for the top
+   * - clock
+     - clk_core at 800 ps. pclk (5 ns), the shift clocks (10 ns), the uncertainties
+       and the port budgets in absolute terms are those of 1.0.
+   * - LEF, GDS outline, pins, supplies
+     - unchanged; the LEF is the same file as 1.0's, and ``make check-lef-1250`` holds
+       its outline, pins, supply pins and open M7 tracks to 1.0's
+   * - Liberty, SDC
+     - new, both modes at SS, TT and FF, written from the level's database by the same
+       rules as for 1.0. The functional SDC has the 800 ps period.
+   * - clock insertion delay
+     - new tree, mean arrival at or below 1.0's at every corner (table below). The top
+       balances its clock to the new figures.
+   * - power
+     - 73.60 mW on +test=workload at TT (1.1: 68.68 mW), of which 54.00 mW in the
+       SRAMs' Liberty power and 1.14 mW leakage; SLVT share 2.96% of 64,786 standard
+       cells
+   * - scan
+     - 15,066 scan flops: chains 0 to 15 hold 927 flops each on clk_core, chain 16
+       holds 234 on pclk. Shift needs 927 clk_core cycles to load every chain.
+   * - register map, software
+     - as in 1.1. A commit is confirmed one clk_core cycle later, and closes 5 pclk
+       cycles after its write, within the 12 that the interface gives.
+   * - RTL for simulation
+     - 1.0: rtl/ of release 1.0. 1.1: the patched copy beside the 1.1 views. 1.2: the
+       patched copy that ``make grade-views`` writes beside the 1.2 views (rtl/ and the
+       file list mipgen_rtl.f). 1.2 differs from 1.1 only in the confirm count of
+       u_cfg_core.
+
+.. list-table:: Clock insertion delay of release 1.2, ps (release-1.2 views and sign-off)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - clk_core, view min to max (1.0)
+     - pclk, view min to max (1.0)
+     - mean arrival at clk_core registers (1.0)
+   * - SS
+     - 162.9 to 253.3 (175.7 to 260.1)
+     - 64.3 to 78.2 (85.3 to 95.4)
+     - 238.6 (251.3)
+   * - TT
+     - 122.5 to 186.5 (130.1 to 193.5)
+     - 48.9 to 57.8 (63.6 to 70.6)
+     - 176.6 (187.2)
+   * - FF
+     - 98.7 to 148.7 (104.1 to 156.1)
+     - 39.8 to 46.7 (51.3 to 56.8)
+     - 142.1 (151.2)
+
+The clk_core registers at the west and east ports lie within 6.8 ps of the mean
+arrival at SS (sign-off limit 40 ps at 800 ps; 9.3 ps in ``make grade-checks``, limit
+30 ps).

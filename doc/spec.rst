@@ -1081,3 +1081,41 @@ The tree is mipgen's: built by the flow with 25 ps of skew allowed, the SRAM clo
 on the earlier tap, and the port registers within 30 ps of the mean arrival. Its mean
 arrival at the registers is held at or below release 1.0's at SS, so the top's
 balancing to the block does not lengthen its own tree.
+
+Expected and measured figures
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Expected by the plan
+     - Measured (release-1.2 and its checks)
+   * - worst setup path at SS
+     - encode lane, 39 ps to find
+     - encode lane, +33.7 ps
+   * - level-4 running-sum loop
+     - -10 ps on the 1.0 layout
+     - +90.9 ps
+   * - level-5 running-sum loop
+     - +3 ps on the 1.0 layout
+     - +75.2 ps
+   * - core reset's delay flop to mip_tvalid
+     - loses the full 89 ps
+     - +104.8 ps at SS, with the 445 ps budget counted from the mean arrival
+   * - mean clk_core arrival at SS
+     - at or below 251.3 ps
+     - 238.6 ps (TT 176.6 ps, FF 142.1 ps)
+   * - utilization
+     - at most 62%, about 26% more cell area allowed
+     - 54.08% at the first synthesis
+   * - SLVT share
+     - at most 35%, from 2% in 1.1
+     - 2.96%
+   * - power on the workload at TT
+     - reported against 1.1's 68.68 mW
+     - 73.60 mW, 1.14 mW of it leakage
+   * - static IR drop
+     - at most 2% per rail
+     - VDD 0.59%, VSS 0.72%

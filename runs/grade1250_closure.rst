@@ -136,6 +136,46 @@ with it, since the new sizes moved the fast-corner hold of the scan input paths.
 The worst hold path at FF in grade-margin-2 runs from scan_in[15] to the first flop
 of chain 15 (+7.3 ps); the worst functional one ends at an SRAM's input (+11.9 ps).
 
+Final reading
+-------------
+
+The kept layout, read with the parasitics of its whole sign-off (run signoff-1250-1,
+``build/signoff/mipgen_1250``), by the same script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - grade-t1 (ps)
+     - signoff-1250-1 (ps)
+   * - encode lanes
+     - +22.0
+     - +33.7
+   * - mip output
+     - +37.4
+     - +45.8
+   * - cross-tile
+     - +46.1
+     - +50.4
+   * - lane sums
+     - +49.6
+     - +51.2
+   * - reduce
+     - +42.0
+     - +54.8
+   * - level-5 running sum, any path into it
+     - +66.2
+     - +62.0
+   * - level-4 running sums, any path into them
+     - +80.6
+     - +85.9
+   * - core reset to mip_tvalid
+     - +83.7
+     - +104.8
+
+Timed as single-cycle loops alone (``make grade-checks``), the running sums keep
++90.9 ps (level 4) and +75.2 ps (level 5).
+
 Not tried, since the level met its period with margin after the first fix: SLVT on
 critical paths beyond what repair chose, placement guides for the encode and reduce
 datapaths, and RTL changes for timing.

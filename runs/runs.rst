@@ -207,3 +207,58 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 62,994
      - 10,181
      - release_1_1.rst
+   * - grade-t1
+     - mipgen_1250 on 47c4634
+     - GDS; sign-off slack, clocks, frozen, placement, macros
+     - +22.0
+     - 0
+     - +8.6
+     - 
+     - 
+     - 63,492
+     - 10,216
+     - grade1250_closure.rst
+   * - grade-steer
+     - mipgen_1250 on 47c4634
+     - GDS, flow report only; not kept
+     - +14.1 (flow)
+     - 0
+     - +3.2 (flow)
+     - 
+     - 
+     - 
+     - 
+     - grade1250_closure.rst
+   * - grade-margin-1
+     - mipgen_1250 on 47c4634
+     - GDS; sign-off slack, clocks, electrical; not kept
+     - +33.5
+     - 0
+     - +4.5
+     - 
+     - 
+     - 
+     - 
+     - grade1250_closure.rst
+   * - grade-margin-2
+     - mipgen_1250 on 47c4634
+     - GDS; sign-off slack
+     - +33.7
+     - 0
+     - +7.3
+     - 
+     - 
+     - 64,786
+     - 10,310
+     - grade1250_closure.rst
+   * - signoff-1250-1
+     - mipgen_1250 on 47c4634
+     - GDS, SIGNOFF PASS of mipgen_1250, recorded
+     - +33.7
+     - 0
+     - +7.3
+     - 
+     - 0 judged
+     - 64,786
+     - 10,310
+     - grade1250_closure.rst
