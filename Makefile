@@ -108,6 +108,9 @@ release:
 	for target in views views-check eco-views eco-views-check grade-views grade-views-check check-lef check-lef-1250; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	for corner in TT FF; do \
+		$(MAKE) --no-print-directory grade-views-check VIEWS_CHECK_CORNER=$$corner || failed="$$failed grade-views-check-$$corner"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "release: FAILED:$$failed"; exit 1; fi; \
 	echo "release: all three levels passed"
 

@@ -64,6 +64,13 @@ worst setup slack by path class at SS as follows.
      - +57.2
      - tile_tvalid to the head clock gate's enable
 
+The plan of fixes, in order of cost, each to be taken only on a report of this level:
+synthesis and repair at 800 ps from the first run; the clock tree steered so that no
+skew works against the running sums and the encode lanes, with the port registers
+within 30 ps of the mean arrival; SLVT on the critical paths; placement of the encode
+and reduce datapaths by their flow; and RTL last, as the level's own patch. The first
+was in place from the start, and the reading above is its result.
+
 The estimate for the level plan came from the 1.0 layout moved to 800 ps: an encode
 lane needing 839 ps, the level-4 loop at -10 ps and the level-5 loop at +3 ps.
 Synthesized and repaired at 800 ps, the same logic meets the period with every class
