@@ -50,6 +50,7 @@ help:
 	@echo "make check-lef-1250  the speed grade's LEF against the 1.0 outline, pins and open M7 tracks"
 	@echo "make check-release-1.0  the rebuilt 1.0 netlists and DEF against the release checksums"
 	@echo "make check-release-1.1  the rebuilt ECO netlists and DEF against the release 1.1 checksums"
+	@echo "make check-release-1.2  the rebuilt mipgen_1250 netlists and DEF against the release 1.2 checksums"
 	@echo "make signoff       the three levels through layout, sign-off and the project checks, and the rebuild checks"
 	@echo "make release       make signoff with the release bars, then the views of the three levels and the LEF checks"
 	@echo "make checks        the project checks on the final layout (CHECK_LAYOUT=3_place: the placed one)"
@@ -99,6 +100,7 @@ signoff: flow-finish
 	if [ $$grade = 1 ]; then $(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; fi; \
 	$(MAKE) --no-print-directory check-release-1.0 || failed="$$failed check-release-1.0"; \
 	if [ $$eco = 1 ]; then $(MAKE) --no-print-directory check-release-1.1 || failed="$$failed check-release-1.1"; fi; \
+	if [ $$grade = 1 ]; then $(MAKE) --no-print-directory check-release-1.2 || failed="$$failed check-release-1.2"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: all three levels passed"
 
