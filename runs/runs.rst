@@ -262,3 +262,14 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 64,786
      - 10,310
      - grade1250_closure.rst
+   * - release-1.2
+     - mipgen_1250 on 47c4634; mipgen and ECO 1 as released
+     - GDS, SIGNOFF PASS of the three levels, release bars, from a clean clone of 783e937
+     - +33.7
+     - 0
+     - +7.3
+     - 
+     - 0 judged
+     - 64,786
+     - 10,310
+     - release_1_2.rst
