@@ -166,3 +166,7 @@ CI on a clean clone of commit 783e937, with an empty HOME and beside the release
 passed 18 of 18 steps in 40 min 14 s (2,414 s). A first attempt in a stripped
 environment failed its synthesis steps, since the flow's installation path was not
 set; CI reads it from the machine's environment like every other build.
+
+CI on a clean clone of commit b90bf0d (this record's parent, with the release 1.2
+checksums), with an empty HOME and alone on the machine, passed 18 of 18 steps in
+39 min 8 s (2,348 s), over the 25 minutes planned for it.
