@@ -181,7 +181,8 @@ grade-checks: $(GRADE_SRC_DONE)
 
 # on the placed layout, written first as for flow-check-floorplan, or on any DEF
 # given in GRADE_FLOORPLAN_DEF
-grade-check-floorplan: $(if $(filter $(GRADE_FLOW_RESULTS)/3_place.def,$(GRADE_FLOORPLAN_DEF)),grade-placed-def)
+GRADE_FLOORPLAN_PREREQUISITE ?= $(if $(filter $(GRADE_FLOW_RESULTS)/3_place.def,$(GRADE_FLOORPLAN_DEF)),grade-placed-def)
+grade-check-floorplan: $(GRADE_FLOORPLAN_PREREQUISITE)
 	$(grade_check_settings)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(GRADE_FLOORPLAN_DEF) $(GRADE_CHECK_VARS)
 
