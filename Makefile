@@ -69,52 +69,24 @@ check-tables:
 
 # the testbench on the RTL, through the sign-off command's own bench check
 bench:
-	signoff run signoff/mipgen.toml --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/mipgen.toml --only lock,design,bench -j 4 --out build/signoff-bench
 
 # SIGNOFF_ARGS=--release applies the release bars; make release does that and
-# then builds and checks the hand-off views of the three levels
+# then builds and checks the hand-off views of the three levels. Both run the
+# steps of their table side by side, each in its own log under build/steps.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 8
+STEPS_THREADS ?= 15
+STEPS_MEMORY ?= 44
+run_steps = SIGNOFF_ARGS="$(2)" python3 scripts/run_steps.py scripts/$(1).steps build/steps/$(1) \
+	--label $(1) --threads $(STEPS_THREADS) --memory $(STEPS_MEMORY)
 
-# The ECO layout is built on the routed 1.0 database, and the speed grade is a
-# layout of its own. The levels are signed off one after the other, because
-# each run takes about 15 GB at -j 8. A failed part does not stop the rest, and
-# the target fails at the end. A level whose layout failed to build is not
-# signed off, so that an older layout is never judged in its place.
-signoff: flow-finish
-	@failed=""; \
-	if $(MAKE) --no-print-directory eco-finish; then eco=1; else eco=0; failed="$$failed eco-finish"; fi; \
-	if $(MAKE) --no-print-directory grade-finish; then grade=1; else grade=0; failed="$$failed grade-finish"; fi; \
-	signoff run signoff/mipgen.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mipgen \
-		|| failed="$$failed signoff/mipgen.toml"; \
-	if [ $$eco = 1 ]; then \
-		signoff run signoff/mipgen_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mipgen_eco1 \
-			|| failed="$$failed signoff/mipgen_eco1.toml"; \
-	fi; \
-	if [ $$grade = 1 ]; then \
-		signoff run signoff/mipgen_1250.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mipgen_1250 \
-			|| failed="$$failed signoff/mipgen_1250.toml"; \
-	fi; \
-	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
-	if [ $$eco = 1 ]; then $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; fi; \
-	if [ $$grade = 1 ]; then $(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; fi; \
-	$(MAKE) --no-print-directory check-release-1.0 || failed="$$failed check-release-1.0"; \
-	if [ $$eco = 1 ]; then $(MAKE) --no-print-directory check-release-1.1 || failed="$$failed check-release-1.1"; fi; \
-	if [ $$grade = 1 ]; then $(MAKE) --no-print-directory check-release-1.2 || failed="$$failed check-release-1.2"; fi; \
-	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: all three levels passed"
+signoff:
+	@$(call run_steps,signoff,$(SIGNOFF_ARGS)) || { echo "signoff: FAILED"; exit 1; }
+	@echo "signoff: all three levels passed"
 
 release:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release || failed="$$failed signoff"; \
-	for target in views views-check eco-views eco-views-check grade-views grade-views-check check-lef check-lef-1250; do \
-		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	for corner in TT FF; do \
-		$(MAKE) --no-print-directory grade-views-check VIEWS_CHECK_CORNER=$$corner || failed="$$failed grade-views-check-$$corner"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "release: FAILED:$$failed"; exit 1; fi; \
-	echo "release: all three levels passed"
+	@$(call run_steps,release,--release) || { echo "release: FAILED"; exit 1; }
+	@echo "release: all three levels passed"
 
 # patched sources, redone when the content of the released sources, the
 # patches or the script changes
