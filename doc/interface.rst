@@ -7,8 +7,9 @@ The block ``mipgen`` takes finished 32 x 32 color tiles from the tile buffer on 
 to the store unit on a 256-bit AXI4-Stream at its east edge. An APB3 register file on
 its own clock holds an enable, a last level and a GAMMA bit for each of the eight
 render targets. The block is built with L = 4 filter lanes, so it takes one tile beat in
-every second clk_core cycle. Both streams follow AXI4-Stream and the register port
-follows APB3.
+every second clk_core cycle. The level mipgen_l8 builds the same function with L = 8 and
+takes a beat in every cycle (see Lane count). Both streams follow AXI4-Stream and the
+register port follows APB3.
 
 
 Ports
@@ -412,18 +413,21 @@ the tile's last beat. A tile with nothing to send, such as a tile of a disabled 
 or a tile with an error, sends no beat at all. Tiles leave in the order in which
 their first beats were accepted, and the beats of two tiles never interleave.
 
-With mip_tready held high since a tile's first beat, the tile's last output beat is
-offered no later than 160 clk_core cycles after its last input beat.
+At L = 4, with mip_tready held high since a tile's first beat, the tile's last output
+beat is offered no later than 160 clk_core cycles after its last input beat. The bound
+at L = 8 is given under Lane count.
 
 
 Throughput
 ==========
 
-With tile_tvalid and mip_tready held high and the block configured, tile_tready is
-high in every second cycle. It is low in the cycle after every accepted transfer,
-which includes the first beat of a tile and the beats that are discarded after a
-missing tile_tlast, and high again in the cycle after that. A tile therefore takes 256
-cycles back to back, and the input carries 18 GB/s.
+At L = 4, with tile_tvalid and mip_tready held high and the block configured,
+tile_tready is high in every second cycle. It is low in the cycle after every accepted
+transfer, which includes the first beat of a tile and the beats that are discarded
+after a missing tile_tlast, and high again in the cycle after that. A tile therefore
+takes 256 cycles back to back, and the input carries 18 GB/s. At L = 8 tile_tready
+stays high in every cycle under the same conditions, a tile takes 128 cycles back to
+back, and the input carries 36 GB/s.
 
 Outside reset and after the first commit, tile_tready is also low while the first beat
 of a tile waits for its staging memory. Tiles take the two staging memories strictly
@@ -439,7 +443,9 @@ The throughput figure is measured on a run with tile_tvalid and mip_tready held 
 tile_cycles is the number of cycles from the run's first accepted beat to its last,
 plus one, divided by the number of tiles in the run, and is not rounded. The bench
 prints ``FIGURE tile_cycles X`` and ``FIGURE lanes L``. The goal is
-tile_cycles x lanes of 1,024 or less.
+tile_cycles x lanes of 1,024 or less. Every run of the bench also prints
+``FIGURE tile_latency N``, the largest number of cycles from a tile's last input beat
+to its last output beat among the tiles that saw mip_tready high from their first beat.
 
 
 Registers
@@ -829,11 +835,70 @@ Concurrent requests
 Lane count
 ==========
 
-The block is built and tested with L = 4. The RTL also takes L = 8, which is not
-built. At L = 8 a beat would be accepted in every cycle, so with the block configured
-and mip_tready high tile_tready would stay high inside and between tiles, a tile would
-take 128 cycles and the input would carry 36 GB/s. tile_cycles x lanes would still be
-1,024. The bound from a tile's last input beat to its last output beat would be 123
-cycles in place of 160 (70 cycles of tail and 53 drain beats), so that tile N + 2
-still finds its staging SRAM free at cycle 256. Every other rule in this document
-would be unchanged.
+The block mipgen is built and tested with L = 4. The level mipgen_l8 builds the same
+function, ECO 1 included, with L = 8. At L = 8 a beat is accepted in every cycle, so
+with the block configured and mip_tready high, tile_tready stays high inside and
+between tiles, unless a tile that ended early at tile_tlast came shortly before. A tile
+takes 128 cycles, the input carries 36 GB/s, and tile_cycles x lanes stays at 1,024.
+Every other rule in this document is the same at both lane counts, apart from the
+latency bound below.
+
+A tile's record and staging memory are used again two tiles later. If tile N's first
+beat is accepted in cycle 0, its last beat is accepted in cycle 127 and the first beat
+of tile N + 2 in cycle 256. That beat must be admitted in the next cycle, or the west
+slice fills with the second beat and tile_tready falls. Tile N's record is free again
+from the clock edge at which the store unit takes its last output beat, which must
+therefore come no more than 129 cycles after tile N's last input beat. With mip_tready
+held high since a tile's first beat, the tile's last output beat at L = 8 is offered no
+later than 128 clk_core cycles after its last input beat, one cycle inside that limit.
+
+The table follows a tile that completes level 11 and sends all 53 beats through the
+pipeline, counting clk_core edges from the one that accepts its last input beat.
+
+.. list-table:: Last input beat to last output beat at L = 8
+   :header-rows: 1
+   :widths: 64 12 24
+
+   * - Step
+     - Cycles
+     - Done at edge
+   * - tile_in, west slice and beat register
+     - 1
+     - 1
+   * - unpack and decode
+     - 1
+     - 2
+   * - lane_sum, pair and beat sums
+     - 2
+     - 4
+   * - reduce, select flops and running sums, level-5 sum
+     - 2
+     - 6
+   * - crosstile, pending sum, start, six read-add steps one a cycle, each through
+       the port register, macro, landing and operand registers to the accumulator
+     - 12
+     - 18
+   * - level queue
+     - 1
+     - 19
+   * - shared encode lane
+     - 3
+     - 22
+   * - stage_write, write queue, macro port register and write
+     - 3
+     - 25
+   * - drain start, from tile_done to the first read
+     - 1
+     - 26
+   * - 52 more reads, one a cycle
+     - 52
+     - 78
+   * - last read through the port register, macro, landing register and east slice,
+       taken by the store unit
+     - 5
+     - 83
+
+The tail, from the last input beat to the last staging write, is 25 cycles. The drain
+takes 58 cycles, one to start, 52 for the further reads and 5 of read latency. Against
+the bound of 128 cycles the tail may grow to 70 cycles. A tile that sends fewer beats
+or completes fewer levels finishes earlier.
