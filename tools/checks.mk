@@ -204,3 +204,24 @@ grade-selftest-cases:
 	@passed=$$(grep -c '^pass' $(SELFTEST_DIR)/verdicts); failed=$$(grep -c '^fail' $(SELFTEST_DIR)/verdicts); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$passed -eq 5 ] && [ $$failed -eq 0 ]
+
+# mipgen_l8: the checks and the floorplan check on the level's final layout, with
+# its own sources and settings. Its outline is its own, so the floorplan check
+# holds it to 1.6:1 and 54% within 0.5% with no reference layout.
+L8_CHECK_DIR     ?= $(L8_DIR)/checks
+L8_CHECK_DEF     ?= $(L8_FLOW_RESULTS)/6_final.def
+L8_CHECK_NETLIST ?= $(L8_FLOW_RESULTS)/6_final.v
+L8_CHECK_SPEF    ?= build/signoff/mipgen_l8/parasitics/SS.spef
+
+L8_CHECK_VARS = CHECK_NETLIST=$(L8_CHECK_NETLIST) CHECK_SYNTH=$(L8_SYNTH_DIR)/mipgen.v CHECK_SDC=$(L8_SDC) \
+	CHECK_SPEF=$(L8_CHECK_SPEF) CHECK_TB=$(L8_SRC)/tb CHECK_MODEL=$(L8_SRC)/model CHECK_CONFIG=$(L8_CONFIG)
+
+.PHONY: l8-checks l8-check-floorplan
+l8-checks: $(L8_SRC_DONE)
+	$(MAKE) --no-print-directory checks CHECK_NAMES="$(CHECK_NAMES) floorplan" CHECK_DEF=$(L8_CHECK_DEF) \
+		CHECK_DIR=$(L8_CHECK_DIR) $(L8_CHECK_VARS)
+
+# on the placed layout, or on any DEF given in L8_FLOORPLAN_DEF
+L8_FLOORPLAN_DEF ?= $(L8_FLOW_RESULTS)/3_place.def
+l8-check-floorplan:
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(L8_FLOORPLAN_DEF) $(L8_CHECK_VARS)
