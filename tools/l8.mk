@@ -46,7 +46,7 @@ L8_FLOW_MAKE_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
 L8_FLOW_MAKE = $(MAKE) $(L8_FLOW_MAKE_ARGS) OPENROAD_EXE=$(FLOW_PNR) CTS_ARGS="$(L8_CTS_ARGS)"
 
 L8_FLOW_SOURCES = $(filter-out flow/views_%,$(wildcard flow/*.tcl)) flow/config.mk $(L8_CONFIG) \
-	$(wildcard l8/*.tcl) tools/l8.mk $(L8_FLOW_SDC) $(L8_SDC)
+	$(wildcard l8/*.tcl) grade1250/floorplan.tcl tools/l8.mk $(L8_FLOW_SDC) $(L8_SDC)
 
 $(L8_FLOW_WORK)/flow.stamp: FORCE
 	@scripts/stamp.sh $@ $(L8_FLOW_SOURCES)
