@@ -376,3 +376,79 @@ design's documents, RTL, testbench and scripts.
        mipgen's own macro script in the same core.
      - sign-off frozen layers M8 and M9 of mipgen_1250; make grade-checks
        (macro places and orientations equal to 1.0's)
+
+Eight-lane level
+================
+
+The eight-lane level mipgen_l8, planned as release 1.3 (*RIME-MIPGEN specification*,
+section Eight-lane level), had the same kind of review, on the derivative plan and the
+released design's documents, RTL, ECO patches, testbench and scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The released bench fails a tile's output only past the four-lane bound of 160
+       cycles, and at eight lanes it counts a low tile_tready right after an accepted
+       beat as the four-lane rate pattern. No run has a tile that completes level 11
+       followed by two more at full rate. A tail of 72 cycles then stalls the input
+       for one cycle two tiles after a level-11 tile and passes every run and goal.
+       The eight-lane bound of finding R3 also disagrees with the RTL's drain, which
+       takes about 58 cycles after the tail.
+     - serious
+     - l8/tb.patch, the level's own, fails every low tile_tready with tile_tvalid
+       high at eight lanes (the exceptions for resets, short tiles and a low
+       mip_tready kept), checks the bound of *RIME-MIPGEN interface* (section Lane
+       count), derived again from the RTL, prints FIGURE tile_latency, and follows
+       the level-11 tile of +test=full_surface with three tiles at full rate.
+     - make l8-bench-long-tail: on a copy whose tail is 47 cycles longer
+       (tests/cases/l8_long_tail.patch) the bench fails with ``tile 4095 (target 6
+       x 63 y 63) sent its last beat 130 cycles after its last input beat, bound
+       128`` and ``tile_tready low before beat 2 of target 6 x 1 y 0 with mip_tready
+       high``; on the level's RTL it passes with a largest latency of 83 (run
+       l8-bench-1)
+   * - D2
+     - LANES set only in synthesis leaves the bench, the gate-level comparison and
+       the handed-off RTL at the default of four lanes, because the design
+       description has no parameter key, and the goals on lanes and tile_cycles
+       fail.
+     - minor
+     - l8/rtl.patch, the level's own, sets the default of LANES to 8.
+     - the level's bench prints FIGURE lanes 8 (run l8-bench-1); sign-off bench of
+       mipgen_l8
+   * - D3
+     - The plan gave a cell figure of 72,000 beside its own estimate of 70,700, and
+       stated 6% of area headroom where the die ceiling of 36,400 um2 leaves 5.1%
+       more cell area than the estimate at 54%.
+     - minor
+     - The cell limit is 141,400, twice 70,700, and the headroom is stated as about
+       5%. The locked limit of mipgen, twice the estimate of the four-lane block,
+       does not apply to this level.
+     - size check and die-area goal of mipgen_l8's sign-off (synthesis gave 69,569
+       cells; die 34,772.3 um2 against at most 36,400 um2)
+   * - D4
+     - An outline fixed at the first synthesis and held within 0.5% of 54% leaves no
+       room for the RTL patches that closure may need. One register stage on 512
+       bits adds about 209 um2, 0.6% of the core.
+     - minor
+     - The outline follows the netlist until the level's RTL freeze. It is then
+       fixed in l8/config.mk, and the floorplan check holds it at 1.6:1 and 54%
+       within 0.5%.
+     - make l8-check-floorplan (0 of 84 checks failed on the placed layout); the
+       floorplan check in make l8-checks
+   * - D5
+     - The CI aim of 20 minutes had no basis. Every step is pinned at 8 threads, so
+       release 1.2's steps could not fall below about 21 minutes by running side by
+       side, before the largest level joins.
+     - minor
+     - CI's time is measured per step, before and after, in runs/build_time.rst. The
+       bench, coverage and mutants of levels whose sources are all locked moved to
+       make signoff, since the lock check in CI proves those sources unchanged.
+     - run ci-serial (47 min 31 s, 18 steps one after another) and run ci-steps-1
+       (14 min 1 s, 20 steps side by side)

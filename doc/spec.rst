@@ -7,9 +7,10 @@ each of the four tile store paths. It taps finished 32 x 32 color tiles on their
 memory, reduces each tile to its in-tile mip levels 1 to 5, carries partial sums
 across tiles for levels 6 to 11, and streams the encoded mip texels to the store unit
 beside the tiles. The block is hardened on ASAP7 as one flat block, ``mipgen``,
-closed at 889 ps (1,125 MHz) on clk_core at the SS corner (0.63 V, 100 C). It is built
-with L = 4 filter lanes, so it takes a tile in 256 cycles, which is 18 GB/s of tile
-data.
+closed at 889 ps (1,125 MHz) on clk_core at the SS corner (0.63 V, 100 C). Releases 1.0
+to 1.2 are built with L = 4 filter lanes, so the block takes a tile in 256 cycles, which
+is 18 GB/s of tile data. The level mipgen_l8, planned as release 1.3, is built with
+L = 8 and takes a tile in 128 cycles, 36 GB/s (section Eight-lane level).
 
 What is seen at the ports and registers, including the texel arithmetic, the output
 word map and every reset and concurrency rule, is specified in *RIME-MIPGEN
@@ -54,9 +55,9 @@ Pipeline and units
        error and order checks
      - clk_core
    * - unpack, decode
-     - four lanes, each splitting one texel of each half-beat and expanding every
-       channel, with an sRGB table per color channel per lane, registered on both
-       sides
+     - L lanes, each expanding every channel of one texel (of each half-beat at
+       L = 4, of the beat at L = 8), with an sRGB table per color channel per lane,
+       registered on both sides
      - clk_core
    * - lane_sum
      - pairwise, quad and beat sums of the lanes, joining the two half-beats into
@@ -92,7 +93,9 @@ in the first and texels 4 to 7 in the second, so that the decode tables start at
 in both. The four decode lanes expand one half-beat a cycle. lane_sum keeps the pair
 sums of the first half in a register of its own and moves the beat on with the second
 half, so reduce sees whole beats, at most one every other cycle, and every level is
-updated once a beat.
+updated once a beat. At L = 8 a beat is taken in every cycle. tile_in hands the whole
+beat to unpack, the eight decode lanes expand it in one cycle, and reduce can see a
+beat in every cycle.
 
 A tile is admitted at its first beat when the staging SRAM next in turn is free.
 Admission writes a tile record with the target, the tile position, the format, the
@@ -123,14 +126,14 @@ own, 38 bits a channel with one add a cycle, and it is built the same way, with 
 operand register beside the adder. None of the loops has a timing exception, and the
 timing report lists each of them as a register-to-register path. At L = 4 a beat
 reaches reduce at most every other cycle, but the loops are still timed as
-single-cycle paths, with no multicycle exception.
+single-cycle paths, with no multicycle exception, as they must be at L = 8.
 
 Level-1 texels appear four a beat on odd rows, and level-2 texels two a beat on every
 fourth row. At L = 4 encoding uses two dedicated lanes for level 1 and one for level 2,
 which encode each beat's texels in two halves on consecutive cycles and reassemble them,
 and one shared lane for levels 3 to 11 behind a queue of eight entries. At L = 8 there
-would be four dedicated lanes for level 1 and two for level 2, each encoding its texel
-of a beat in one cycle. On the last beat of a tile the level-3, level-4 and level-5
+are four dedicated lanes for level 1 and two for level 2, each encoding its texel of a
+beat in one cycle. On the last beat of a tile the level-3, level-4 and level-5
 texels and a cross-tile texel can arrive together, so the queue takes several writes a
 cycle and never stalls reduce. The texels of levels 3 to 5 pass the shared lane for
 every tile, whatever the target's last level, because the setting masks only emission.
@@ -172,8 +175,9 @@ nearest 50,000 placed cells.
 Placement adds tap cells, repair buffers and the scan enable tree, so each placed
 count lies above its synthesized count, and L = 4 is the nearer. Most of the
 difference is in the sRGB decode tables, of which there is one per color channel per
-decode lane (24 at L = 8, 12 at L = 4), and in the encode lanes. The block is built at
-L = 4.
+decode lane (24 at L = 8, 12 at L = 4), and in the encode lanes. Releases 1.0 to 1.2
+are built at L = 4. The level mipgen_l8 is built at L = 8 for twice the tile rate, with
+its own cell limit and outline (section Eight-lane level).
 
 
 Memories
@@ -289,15 +293,21 @@ the staging write. crosstile issues the read of one level a cycle and keeps the 
 of a cascade in flight together, so a cascade of six levels ends about 12 cycles after
 it starts, where six plain read-add-write steps would take 72 to 78.
 
-At L = 8 the window would be 128 cycles, from a last beat at cycle 127 to tile N + 2
-at cycle 256. After 53 drain beats and about 5 cycles for the drain start, the read
-latency, the release and the admission, that leaves 70 cycles for the tail, and a
-longer tail would stall the input at the tile that completes level 11.
+At L = 8, in mipgen_l8, the window is 128 cycles, from a last beat at cycle 127 to
+tile N + 2 at cycle 256. After 53 drain beats and about 5 cycles for the drain start,
+the read latency, the release and the admission, that leaves 70 cycles for the tail,
+and a longer tail would stall the input at the tile that completes level 11. The
+measured tail of that tile is 25 cycles against the budget of 70. The bound from a
+tile's last input beat to its last output beat at L = 8, and its derivation from the
+RTL, are given in *RIME-MIPGEN interface* (section Lane count). The level's testbench
+checks it on every tile that saw mip_tready high from its first beat, and fails a low
+tile_tready with tile_tvalid high except after a reset, a short tile or a low
+mip_tready.
 
-The next tile of the same target reads the partial sums at least 256 cycles after this
-tile's last beat, long after this tile's cascade has ended. crosstile also runs one
-cascade at a time and holds one pending level-5 sum for each tile record, so the
-partial-sum SRAMs serve one cascade at a time.
+The next tile of the same target reads the partial sums at least one tile time after
+this tile's last beat (256 cycles at L = 4, 128 at L = 8), long after this tile's
+cascade has ended. crosstile also runs one cascade at a time and holds one pending
+level-5 sum for each tile record, so the partial-sum SRAMs serve one cascade at a time.
 
 
 SRAM timing
@@ -737,7 +747,7 @@ Budgets
    * - IR drop
      - 2% of the supply on each rail
    * - throughput
-     - 256 cycles a tile at L = 4, unthrottled
+     - 256 cycles a tile at L = 4, 128 at L = 8 (mipgen_l8), unthrottled
 
 Port delays count from the mean clock arrival at the registers. The share left inside
 the block is as follows.
@@ -1119,3 +1129,104 @@ Expected and measured figures
    * - static IR drop
      - at most 2% per rail
      - VDD 0.59%, VSS 0.72%
+
+
+Eight-lane level
+================
+
+The level mipgen_l8, planned as release 1.3, builds release 1.1's function, ECO 1
+included, with L = 8. clk_core stays at 889 ps (1,125 MHz) at SS, 0.63 V and 100 C. A
+tile takes 128 cycles, so the input carries 36 GB/s. It is a new implementation with an
+outline of its own, not a drop-in for the 1.0 slot: the top takes a new abstract, with
+the pins on the same edges and in the same order as in 1.0. Its sign-off configuration
+(signoff/mipgen_l8.toml) keeps mipgen's limits apart from the cell limit, and its timing
+views and clock insertion delay are its own. The ping-pong budget at L = 8 is given
+under Cascade and ping-pong budget, and the latency bound in *RIME-MIPGEN interface*
+(section Lane count).
+
+Sources and build
+-----------------
+
+The level's sources are the released ones with ECO 1's patches and then the level's
+own, copied into build/l8/src. l8/rtl.patch sets the default of LANES in rtl/mipgen.v
+to 8, so the bench, the gate-level simulations and the handed-off RTL run at eight
+lanes as synthesis does. l8/tb.patch adapts the testbench, as described under
+Verification of the eight-lane level. The RTL has carried the L = 8 branches of
+tile_in, unpack, lane_sum and encode since the trial synthesis, and ECO 1's logic does
+not depend on the lane count. The design description and layout settings are in l8/,
+and the level's synthesis and layout write into build/l8 only, so releases 1.0 to 1.2
+rebuild from their own sources unchanged. The constraints are mipgen's.
+
+Size and outline
+----------------
+
+Synthesis of mipgen_l8 gives 69,569 cells, 15,666 of them registers, against the
+plan's estimate of 70,700 and a cell limit of 141,400, twice that estimate.
+
+The outline is a rectangle of 1.6:1 sized for 54% utilization by the plan's definition
+(every flop as its scan replacement, plus the SRAMs, over the core), with the core
+1.08 um inside the die, and the floorplan script derives it as described under
+Floorplan. It follows the level's netlist until the level's RTL freeze, because a
+timing patch of the RTL could add a register stage, and one stage on 512 bits takes
+about 0.6% of the core. At the freeze it is fixed in l8/config.mk. From then on the
+speed grade's floorplan hook (grade1250/floorplan.tcl) takes the die and core as given,
+and the floorplan check holds 1.6:1 and 54% within 0.5%. The RTL at the freeze is the
+released RTL with ECO 1 and the LANES patch only.
+
+.. list-table:: Outline of mipgen_l8, from the scan netlist of the RTL freeze
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - standard cells of the scan netlist, flops as SDFH
+     - 10,978.3 um2
+   * - macros
+     - 7,325.6 um2
+   * - core
+     - 233.712 x 145.260 um, 53.92%
+   * - die
+     - 235.872 x 147.420 um, 34,772.3 um2, 1.6000:1
+
+The die lies within the goal of at most 36,400 um2, which leaves room for about 5% more
+cell area than the estimate.
+
+Floorplan and clock tree
+------------------------
+
+The floorplan is 1.0's arrangement by data flow in the larger outline, placed by
+mipgen's own macro, pin, power grid and scan hooks. tile_in and the eight decode lanes
+lie along the west edge in tile_tdata's order, lane_sum and reduce in the middle with
+the running-sum accumulators at the centre of the lanes, and normalize, encode and
+stage_write toward the east. The staging SRAMs are stacked at the east edge with drain
+and mip_out beside them, the partial-sum SRAMs form three mirrored pairs along the
+north edge with crosstile below, and apb_regs sits with the south pins near the middle
+of the south edge. The pins are spread by query over the longer edges.
+
+The clock tree is designed as 1.0's. It is balanced over the die from the middle of the
+south edge, the SRAM clock pins take the earlier tap, the port registers lie within
+30 ps of the mean arrival, and the running-sum loops get no useful skew. The mean
+arrival per corner goes into the integration notes.
+
+Verification of the eight-lane level
+------------------------------------
+
+The level's testbench is the released one with ECO 1's patch and l8/tb.patch, at
+0.889 ns. At eight lanes it fails a low tile_tready with tile_tvalid high except after
+a reset, a short tile or a low mip_tready, checks the latency bound of *RIME-MIPGEN
+interface* (section Lane count) on every tile, and prints the largest latency as
+``FIGURE tile_latency N``. +test=full_surface follows the tile that completes level 11
+with three more tiles at full rate, so the second tile behind it needs its staging
+SRAM at once. ``make l8-bench-long-tail`` runs the bench on a copy whose tail is
+47 cycles longer (tests/cases/l8_long_tail.patch), and succeeds only if the bench fails
+there on both the latency bound and tile_tready.
+
+On the level's RTL all twelve runs pass, in 28.1 s of simulation, and the bench prints
+``FIGURE tile_cycles 128`` and ``FIGURE lanes 8`` (run l8-bench-1). The largest
+latency, 83 cycles, comes in +test=full_surface and +test=gamma_surface. Coverage is
+99.85% of lines (1,302 of 1,304) and 99.64% of branches (824 of 827), and the bench
+kills 27 of 30 mutants, 18 of the 20 in control logic (run l8-function-1).
+
+Sign-off is ``signoff run signoff/mipgen_l8.toml``, with the project checks on the
+level's final layout and its floorplan check (``make l8-checks``) and the floorplan
+check on the placed layout (``make l8-check-floorplan``).
