@@ -3,16 +3,15 @@
 
 CI_DIR := build/ci
 CI_JOBS ?= 4
-GRADE_PLACED_DEF := $(GRADE_FLOW_RESULTS)/3_place.def
-GRADE_PLACED_V := $(GRADE_FLOW_RESULTS)/3_place.v
-CI_REFERENCE_DEF := $(FLOW_RESULTS)/2_floorplan.def
+L8_PLACED_DEF := $(L8_FLOW_RESULTS)/3_place.def
+L8_PLACED_V := $(L8_FLOW_RESULTS)/3_place.v
 
-.PHONY: ci-design ci-early ci-eco-design ci-eco-early ci-grade-function ci-grade-placed ci-grade-placed-checks \
-	ci-grade-reference ci-grade-floorplan ci-grade-early ci-grade-equiv ci-grade-selftest ci-grade-checks-selftest
+.PHONY: ci-design ci-early ci-eco-design ci-eco-early ci-grade-design ci-grade-early ci-l8-function ci-l8-placed \
+	ci-l8-placed-checks ci-l8-floorplan ci-l8-early ci-l8-equiv ci-l8-selftest
 
-# Release 1.0 and ECO 1: the lock and the design check. Their sources are all
-# locked, so the lock check proves them unchanged, and make signoff runs their
-# testbench, coverage and mutants in full.
+# Release 1.0, ECO 1 and the speed grade: the lock and the design check. Their
+# sources are all locked, so the lock check proves them unchanged, and make
+# signoff runs their testbench, coverage and mutants in full.
 ci-design:
 	signoff run signoff/mipgen.toml --only lock,design -j $(CI_JOBS) --out $(CI_DIR)/design
 
@@ -27,58 +26,45 @@ ci-eco-design: eco-src
 ci-eco-early: eco-synth
 	signoff run signoff/mipgen_eco1.toml --early $(ECO_SYNTH_DIR)/mipgen.v -j $(CI_JOBS) --out $(CI_DIR)/eco1-early
 
-# speed grade on its patched sources
-ci-grade-function: grade-src
-	signoff run signoff/mipgen_1250.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/grade1250-function
+ci-grade-design: grade-src
+	signoff run signoff/mipgen_1250.toml --only lock,design -j $(CI_JOBS) --out $(CI_DIR)/grade1250-design
+
+ci-grade-early: grade-synth
+	signoff run signoff/mipgen_1250.toml --early $(GRADE_SYNTH_DIR)/mipgen.v -j $(CI_JOBS) --out $(CI_DIR)/grade1250-early
+
+# the eight-lane level, the level under work, on its patched sources
+ci-l8-function: l8-src
+	signoff run signoff/mipgen_l8.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/l8-function
 
 # its placed layout as DEF and its netlist with scan stitched, for the checks
-# below. They are files with rules of their own, written once, because those
+# below. They are files with a rule of their own, written once, because those
 # checks run side by side.
-ci-grade-placed: grade-place
-	$(MAKE) --no-print-directory $(GRADE_PLACED_DEF)
+ci-l8-placed: l8-place
+	$(MAKE) --no-print-directory $(L8_PLACED_DEF)
 
-$(GRADE_PLACED_DEF) $(GRADE_PLACED_V) &: $(GRADE_FLOW_RESULTS)/3_place.odb
-	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $< $(GRADE_PLACED_DEF) $(GRADE_PLACED_V) \
-		> $(GRADE_FLOW_WORK)/write_placed.tcl
-	$(FLOW_PNR) -exit $(GRADE_FLOW_WORK)/write_placed.tcl > $(GRADE_FLOW_WORK)/write_placed.log 2>&1 \
-		|| { rm -f $(GRADE_PLACED_DEF) $(GRADE_PLACED_V); tail -n 20 $(GRADE_FLOW_WORK)/write_placed.log; exit 1; }
+$(L8_PLACED_DEF) $(L8_PLACED_V) &: $(L8_FLOW_RESULTS)/3_place.odb
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $< $(L8_PLACED_DEF) $(L8_PLACED_V) \
+		> $(L8_FLOW_WORK)/write_placed.tcl
+	$(FLOW_PNR) -exit $(L8_FLOW_WORK)/write_placed.tcl > $(L8_FLOW_WORK)/write_placed.log 2>&1 \
+		|| { rm -f $(L8_PLACED_DEF) $(L8_PLACED_V); tail -n 20 $(L8_FLOW_WORK)/write_placed.log; exit 1; }
 
-ci-grade-placed-checks: $(GRADE_PLACED_DEF)
-	CHECK_DEF=$(GRADE_PLACED_DEF) $(FLOW_OPENROAD) -exit -no_init scripts/check_placed.tcl
+ci-l8-placed-checks: $(L8_PLACED_DEF)
+	CHECK_DEF=$(L8_PLACED_DEF) $(FLOW_OPENROAD) -exit -no_init scripts/check_placed.tcl
 
-# The level's outline, rows, macros and pins are held to release 1.0's. CI
-# builds only 1.0's floorplan, whose die, rows, macro places and pin shapes are
-# those of its final DEF.
-ci-grade-reference: flow-floorplan
-	$(MAKE) --no-print-directory $(CI_REFERENCE_DEF)
-
-$(CI_REFERENCE_DEF): $(FLOW_RESULTS)/2_floorplan.odb
-	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(FLOW_WORK)/write_floorplan.tcl
-	$(FLOW_PNR) -exit $(FLOW_WORK)/write_floorplan.tcl > $(FLOW_WORK)/write_floorplan.log 2>&1 \
-		|| { rm -f $@; tail -n 20 $(FLOW_WORK)/write_floorplan.log; exit 1; }
-
-ci-grade-floorplan: $(GRADE_PLACED_DEF) $(CI_REFERENCE_DEF)
-	$(MAKE) --no-print-directory grade-check-floorplan GRADE_REFERENCE_DEF=$(CI_REFERENCE_DEF) \
-		GRADE_FLOORPLAN_DEF=$(GRADE_PLACED_DEF) GRADE_FLOORPLAN_PREREQUISITE=
+# outline, utilization, macros, pins, layers and scan chains
+ci-l8-floorplan: $(L8_PLACED_DEF)
+	$(MAKE) --no-print-directory l8-check-floorplan L8_FLOORPLAN_DEF=$(L8_PLACED_DEF)
 
 # constraints and taps in every mode and corner, on the placed layout
-ci-grade-early: $(GRADE_PLACED_DEF)
-	signoff run signoff/mipgen_1250.toml --early $(GRADE_PLACED_DEF) -j $(CI_JOBS) --out $(CI_DIR)/grade1250-early
+ci-l8-early: $(L8_PLACED_DEF)
+	signoff run signoff/mipgen_l8.toml --early $(L8_PLACED_DEF) -j $(CI_JOBS) --out $(CI_DIR)/l8-early
 
-ci-grade-equiv: $(GRADE_PLACED_DEF)
-	$(MAKE) --no-print-directory grade-equiv GRADE_EQ_LAYOUT=3_place
+ci-l8-equiv: $(L8_PLACED_DEF)
+	$(MAKE) --no-print-directory l8-equiv L8_EQ_LAYOUT=3_place
 
 # the project checks' self-test on the placed layout, with parasitics estimated
-# from placement. The loop cases shorten release 1.0's clock of 889 ps, so
-# they keep its constraints.
-ci-grade-selftest: $(GRADE_PLACED_DEF)
-	$(MAKE) --no-print-directory checks-selftest CHECK_LAYOUT=3_place CHECK_DEF=$(GRADE_PLACED_DEF) \
-		CHECK_NETLIST=$(GRADE_PLACED_V) CHECK_SYNTH=$(GRADE_SYNTH_DIR)/mipgen.v CHECK_SPEF= \
-		CHECK_TB=$(GRADE_SRC)/tb CHECK_MODEL=$(GRADE_SRC)/model SELFTEST_DIR=$(CI_DIR)/grade1250-selftest
-
-# The level's own rules on faulty copies of its placed layout. With no clock
-# tree there, the mean arrival case fails at any limit.
-ci-grade-checks-selftest: $(GRADE_PLACED_DEF) $(CI_REFERENCE_DEF)
-	$(MAKE) --no-print-directory grade-checks-selftest GRADE_CHECK_DEF=$(GRADE_PLACED_DEF) \
-		GRADE_CHECK_NETLIST=$(GRADE_PLACED_V) GRADE_CHECK_SPEF= GRADE_REFERENCE_DEF=$(CI_REFERENCE_DEF) \
-		GRADE_CHECK_DIR=$(CI_DIR)/grade1250-checks
+# from placement
+ci-l8-selftest: $(L8_PLACED_DEF)
+	$(MAKE) --no-print-directory checks-selftest CHECK_LAYOUT=3_place CHECK_DEF=$(L8_PLACED_DEF) \
+		CHECK_NETLIST=$(L8_PLACED_V) CHECK_SYNTH=$(L8_SYNTH_DIR)/mipgen.v CHECK_SPEF= \
+		CHECK_TB=$(L8_SRC)/tb CHECK_MODEL=$(L8_SRC)/model SELFTEST_DIR=$(CI_DIR)/l8-selftest
