@@ -25,7 +25,7 @@ include tools/checks.mk
 include release_checks.mk
 
 .PHONY: help tables check-tables bench signoff release checks checks-selftest ci clean images \
-	eco-src grade-images
+	eco-src grade-images l8-images
 
 help:
 	@echo "make ci            what continuous integration runs (README, Test)"
@@ -61,6 +61,15 @@ help:
 	@echo "make tables        regenerate the sRGB tables from the reference model"
 	@echo "make images        the pictures of the final and the placed layout in doc/images"
 	@echo "make grade-images  the same pictures of the speed grade"
+	@echo "make l8-src        the patched sources of the eight-lane level in build/l8/src"
+	@echo "make l8-synth      its synthesis into build/l8/synth"
+	@echo "make l8-place      floorplan, scan and placement of the eight-lane level into build/l8/flow"
+	@echo "make l8-finish     its clock tree, routing and GDS"
+	@echo "make l8-equiv      its netlist against its RTL (L8_EQ_LAYOUT=3_place: the placed one)"
+	@echo "make l8-checks     the project checks on its final layout"
+	@echo "make l8-check-floorplan  its floorplan check on the placed layout"
+	@echo "make l8-bench-long-tail  its bench on a copy with a longer tail, where it must fail"
+	@echo "make l8-images     the pictures of the eight-lane level"
 
 tables:
 	tclsh scripts/gen_tables.tcl
@@ -117,6 +126,11 @@ images: flow-finish flow-placed-def
 grade-images: grade-finish grade-placed-def
 	python3 scripts/final_image.py $(GRADE_FLOW_RESULTS)/6_final.gds $(GRADE_FLOW_RESULTS)/6_final.def doc/images/mipgen_1250_final.png 720
 	python3 scripts/unit_image.py $(GRADE_FLOW_RESULTS)/3_place.def doc/images/mipgen_1250_units.png 1000
+
+# the same two pictures of the eight-lane level
+l8-images: l8-finish l8-placed-def
+	python3 scripts/final_image.py $(L8_FLOW_RESULTS)/6_final.gds $(L8_FLOW_RESULTS)/6_final.def doc/images/mipgen_l8_final.png 720
+	python3 scripts/unit_image.py $(L8_FLOW_RESULTS)/3_place.def doc/images/mipgen_l8_units.png 1000
 
 clean:
 	rm -rf build/*
