@@ -19,7 +19,7 @@ if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" } {
 }
 # limits of a level that replace or add to mipgen's
 set limits {}
-foreach name {CHECK_UTILIZATION_MAX CHECK_MEAN_ARRIVAL_MAX} {
+foreach name {CHECK_UTILIZATION_MAX CHECK_MEAN_ARRIVAL_MAX CHECK_DIE_AREA_MAX} {
   dict set limits $name ""
   if { [info exists ::env($name)] && $::env($name) ne "" } {
     if { ![string is double -strict $::env($name)] } {
@@ -110,10 +110,14 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set die_width [$die dx]
 set die_height [$die dy]
 set die_area [expr { double($die_width) * $die_height / ($dbu * $dbu) }]
-set line [format "die %.3f x %.3f um, aspect %.4f, %.1f um2; 1.6:1 within one site (%.3f um) and at most 31,813 um2" \
+set die_area_max 31813.0
+if { [dict get $limits CHECK_DIE_AREA_MAX] ne "" } {
+  set die_area_max [dict get $limits CHECK_DIE_AREA_MAX]
+}
+set line [format "die %.3f x %.3f um, aspect %.4f, %.1f um2; 1.6:1 within one site (%.3f um) and at most %.0f um2" \
   [expr { double($die_width) / $dbu }] [expr { double($die_height) / $dbu }] \
-  [expr { double($die_width) / $die_height }] $die_area [expr { double($site_width) / $dbu }]]
-if { abs($die_width - 1.6 * $die_height) <= $site_width && $die_area <= 31813.0 } {
+  [expr { double($die_width) / $die_height }] $die_area [expr { double($site_width) / $dbu }] $die_area_max]
+if { abs($die_width - 1.6 * $die_height) <= $site_width && $die_area <= $die_area_max } {
   puts "ok   $line"
 } else {
   puts "FAIL $line"
