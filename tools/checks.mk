@@ -19,6 +19,7 @@ CHECK_CONFIG           ?=
 CHECK_REFERENCE_DEF    ?=
 CHECK_UTILIZATION_MAX  ?=
 CHECK_MEAN_ARRIVAL_MAX ?=
+CHECK_DIE_AREA_MAX     ?=
 CHECK_PYTHON   ?= python3
 CHECK_OPENROAD ?= openroad
 CHECK_SIM      ?= poppy
@@ -59,6 +60,7 @@ check-reset: $(CHECK_CELLS)
 check-clock-tree:
 	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_SYNTH) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC) \
 		CHECK_UTILIZATION_MAX=$(CHECK_UTILIZATION_MAX) CHECK_MEAN_ARRIVAL_MAX=$(CHECK_MEAN_ARRIVAL_MAX) \
+		CHECK_DIE_AREA_MAX=$(CHECK_DIE_AREA_MAX) \
 		$(CHECK_OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/check_clock_tree.tcl
 
 # outline, utilization, macros, pins and scan structure, by the plan of the
@@ -144,13 +146,14 @@ checks-selftest:
 	$(call selftest_case,core_rows,clock-tree,CHECK_DEF,core_rows.def,^FAIL utilization)
 	$(call selftest_case,old_outline,clock-tree,CHECK_DEF,old_outline.def,^FAIL die 224.856 x 141.480 um)
 	$(call selftest_case,clock_delay,clock-tree,CHECK_DEF,clock_delay.def,^FAIL clk_core port registers)
+	$(call selftest_run,die_area,clock-tree,CHECK_DIE_AREA_MAX=30000,^FAIL die .* at most 30000 um2)
 	$(call selftest_case,slvt_share,slvt,CHECK_DEF,slvt_share.def,^FAILED: SLVT share)
 	$(call selftest_case,m7_track,m7,CHECK_DEF,m7_track.def,^FAIL M7.* (on a reserved track|from reserved track))
 	$(call selftest_case,loop_period,loops,CHECK_SDC,loop_period.sdc,^FAIL level-[45] running sums? miss by)
 	$(call selftest_case,loop_exception,loops,CHECK_SDC,loop_exception.sdc,^FAIL an exception names a running sum)
 	@passed=$$(grep -c '^pass' $(SELFTEST_DIR)/verdicts); failed=$$(grep -c '^fail' $(SELFTEST_DIR)/verdicts); \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$passed -eq 10 ] && [ $$failed -eq 0 ]
+	[ $$passed -eq 11 ] && [ $$failed -eq 0 ]
 
 # mipgen_1250: the checks and the floorplan check on the level's final layout,
 # with its own sources, constraints and settings. The outline, pins and macros
@@ -212,9 +215,12 @@ L8_CHECK_DIR     ?= $(L8_DIR)/checks
 L8_CHECK_DEF     ?= $(L8_FLOW_RESULTS)/6_final.def
 L8_CHECK_NETLIST ?= $(L8_FLOW_RESULTS)/6_final.v
 L8_CHECK_SPEF    ?= build/signoff/mipgen_l8/parasitics/SS.spef
+# um2, the level's outline goal in its locked limits
+L8_DIE_AREA_MAX  ?= 36400
 
 L8_CHECK_VARS = CHECK_NETLIST=$(L8_CHECK_NETLIST) CHECK_SYNTH=$(L8_SYNTH_DIR)/mipgen.v CHECK_SDC=$(L8_SDC) \
-	CHECK_SPEF=$(L8_CHECK_SPEF) CHECK_TB=$(L8_SRC)/tb CHECK_MODEL=$(L8_SRC)/model CHECK_CONFIG=$(L8_CONFIG)
+	CHECK_SPEF=$(L8_CHECK_SPEF) CHECK_TB=$(L8_SRC)/tb CHECK_MODEL=$(L8_SRC)/model CHECK_CONFIG=$(L8_CONFIG) \
+	CHECK_DIE_AREA_MAX=$(L8_DIE_AREA_MAX)
 
 .PHONY: l8-checks l8-check-floorplan
 l8-checks: $(L8_SRC_DONE)
