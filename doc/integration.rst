@@ -424,3 +424,59 @@ grade-checks``.
 The clk_core registers at the west and east ports lie within 6.8 ps of the mean
 arrival at SS (sign-off limit 40 ps at 800 ps; 9.3 ps in ``make grade-checks``, limit
 30 ps).
+
+
+Eight-lane level mipgen_l8
+==========================
+
+mipgen_l8, planned as release 1.3, is release 1.1's function with eight lanes at 889 ps:
+a tile in 128 cycles, 36 GB/s in (*RIME-MIPGEN specification*, section Eight-lane level).
+It is not a drop-in for the 1.0 slot. Its outline is its own, with the pins on the same
+edges and in the same order as 1.0, and its views are not written yet. The figures below
+come from sign-off run l8-signoff-1 and ``make l8-checks`` (``runs/l8_closure.rst``),
+which are not yet a sign-off: the run's record check was still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change for the top
+   * - outline
+     - die 235.872 x 147.420 um (34,772.3 um2, 1.6:1), core 1.08 um inside it; the M7
+       reservation as in 1.0, and the block must still be placed at an x that is a
+       multiple of 0.192 um
+   * - throughput
+     - a beat in every cycle with mip_tready high; the last output beat of a tile comes
+       at most 128 cycles after its last input beat (*RIME-MIPGEN interface*, section
+       Lane count)
+   * - power
+     - 80.74 mW on +test=workload at TT (1.1: 68.68 mW), of which 51.37 mW in the SRAMs'
+       budget and 1.14 mW leakage; static drop VDD 0.50%, VSS 0.63% with ideal supplies
+   * - register map, software
+     - as in 1.1
+
+.. list-table:: Mean clk_core and pclk arrival of mipgen_l8, ps (sign-off clocks of l8-signoff-1)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - clk_core registers
+     - pclk registers
+     - release 1.0, clk_core
+   * - SS
+     - 255.7
+     - 94.3
+     - 251.3
+   * - TT
+     - 190.9
+     - 68.7
+     - 187.2
+   * - FF
+     - 154.4
+     - 54.2
+     - 151.2
+
+The clk_core port registers lie within 10.4 ps of the mean arrival at SS by sign-off
+(limit 44.45 ps) and within 11.3 ps by ``make l8-checks`` (limit 30 ps). The eight SRAM
+clock pins lead the register mean by 49.4 ps on average.
