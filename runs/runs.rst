@@ -273,3 +273,91 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 64,786
      - 10,310
      - release_1_2.rst
+   * - ci-serial
+     - as released (commit eb17191)
+     - CI's 18 steps one after another, each timed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - build_time.rst
+   * - ci-steps-1
+     - as released (commit 6ba54c1)
+     - CI's 20 steps side by side, 20 passed in 14 min 1 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - build_time.rst
+   * - ci-steps-2
+     - as released, with mipgen_l8 (commit d2af658)
+     - CI's 24 steps side by side, mipgen_l8 placed, 24 passed in 22 min 3 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - build_time.rst
+   * - release-steps-1
+     - mipgen, ECO 1 and mipgen_1250 as released
+     - GDS, SIGNOFF PASS of the three levels, release bars, from a clean clone of 6ba54c1, 2 h 7 min
+     - +33.7
+     - 0
+     - +7.3
+     - 
+     - 0 judged
+     - 64,786
+     - 10,310
+     - build_time.rst
+   * - l8-bench-1
+     - mipgen_l8 (47c4634 with ECO 1 and LANES = 8)
+     - bench, 12 runs: tile_cycles 128, lanes 8, latency at most 83
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - l8_closure.rst
+   * - l8-function-1
+     - mipgen_l8
+     - bench, coverage 99.85% / 99.64%, mutants 90% / 90%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - l8_closure.rst
+   * - l8-route-1
+     - mipgen_l8, RTL freeze
+     - GDS, first layout; sign-off slack, electrical and clocks
+     - +40.6
+     - 0
+     - +12.7
+     - 
+     - 
+     - 79,001
+     - 
+     - l8_closure.rst
+   * - l8-signoff-1
+     - mipgen_l8, RTL freeze
+     - GDS, whole sign-off run: 28 passed, record failed (no row yet)
+     - +40.6
+     - 0
+     - +12.7
+     - 
+     - 0 judged
+     - 79,001
+     - 11,865
+     - l8_closure.rst
