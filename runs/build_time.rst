@@ -331,9 +331,10 @@ coverage and mutants (728 s at 7 threads) and its early check (571 s at 4) kept 
 threads full, so the short synthesis, equivalence and early steps of ECO 1 and
 mipgen_1250, last in the table, waited until 1,036 s and ended the run at 1,322 s. Two
 fixes follow from this and were not yet made or measured: listing those short steps
-ahead of the eight-lane bench so that they run while the self-test does, which would end
-the run with the self-test at about 18 minutes, and running the self-test's cases side by
-side.
+ahead of the eight-lane bench so that they run while the self-test does, and running the
+self-test's cases side by side. By the thread budget alone (about 14,800 thread-seconds of
+pinned work over 15 threads, and the self-test ending no earlier than 1,096 s) the first
+would bring the run to about 19 minutes.
 
 make release with the levels side by side
 -----------------------------------------
