@@ -47,3 +47,22 @@ mipgen_eco1,synth_cells,55230
 mipgen_eco1,tile_cycles_x_lanes,1023.99
 mipgen_eco1,timed_endpoints,62978
 mipgen_eco1,wire_length_um,417319
+mipgen_l8,bench_lanes,8
+mipgen_l8,bench_tile_cycles,128
+mipgen_l8,bench_tile_latency,78
+mipgen_l8,cell_area_um2,11864.7
+mipgen_l8,core_area_um2,33949
+mipgen_l8,die_area_um2,34772.3
+mipgen_l8,excepted_endpoints,1620
+mipgen_l8,exceptions,20
+mipgen_l8,hold_slack_ns,0.012704
+mipgen_l8,lanes,8
+mipgen_l8,max_delays_ns,15.889
+mipgen_l8,period_ns,0.889
+mipgen_l8,power_mw,80.7374
+mipgen_l8,setup_slack_ns,0.040553
+mipgen_l8,synth_cells,69561
+mipgen_l8,tile_cycles,128
+mipgen_l8,tile_cycles_x_lanes,1024
+mipgen_l8,timed_endpoints,65366
+mipgen_l8,wire_length_um,479647
