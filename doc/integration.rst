@@ -433,8 +433,8 @@ mipgen_l8, planned as release 1.3, is release 1.1's function with eight lanes at
 a tile in 128 cycles, 36 GB/s in (*RIME-MIPGEN specification*, section Eight-lane level).
 It is not a drop-in for the 1.0 slot. Its outline is its own, with the pins on the same
 edges and in the same order as 1.0, and its views are not written yet. The figures below
-come from sign-off run l8-signoff-1 and ``make l8-checks`` (``runs/l8_closure.rst``),
-which are not yet a sign-off: the run's record check was still open.
+come from sign-off runs l8-signoff-1 and l8-signoff-2 (SIGNOFF PASS, recorded) and
+``make l8-checks`` (``runs/l8_closure.rst``). The level is not released yet.
 
 .. list-table::
    :header-rows: 1

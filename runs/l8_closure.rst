@@ -105,6 +105,14 @@ SRAMs' budget, 1.14 mW leakage and 5.73 mW the clock. Static drop VDD 0.50% and 
 limit. DRC: 0 judged markers on 72 of the die's 360 windows; 32,632 markers in the 12
 rules that stock blocks break too.
 
+Run l8-signoff-2, ``signoff run signoff/mipgen_l8.toml -j 14 --record`` on the same
+layout, alone on the machine, 32 min 24 s: every figure equal to l8-signoff-1's, and the
+level's row written to ``runs/signoff.csv``::
+
+   PASS  mutants      2 of 2 items passed, 1842 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS mipgen_l8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Project checks
 --------------
 
@@ -131,6 +139,6 @@ checks' self-test shows the ceiling failing at 30,000 um2. Then::
 The clock-tree check measures the mean arrival late with derates, 276.0 ps; sign-off's
 255.7 ps is the figure for the integration notes.
 
-Not done yet: the sign-off run with ``--record``, the hand-off views and their check
+Not done yet: a sign-off run with the release bars, the hand-off views and their check
 against flat timing, ``runs/release_1_3.sha256``, the level's place in ``make signoff``,
 and release 1.3.

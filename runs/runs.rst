@@ -361,3 +361,14 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 79,001
      - 11,865
      - l8_closure.rst
+   * - l8-signoff-2
+     - mipgen_l8, RTL freeze
+     - GDS, SIGNOFF PASS of mipgen_l8, recorded
+     - +40.6
+     - 0
+     - +12.7
+     - 
+     - 0 judged
+     - 79,001
+     - 11,865
+     - l8_closure.rst
