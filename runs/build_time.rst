@@ -136,8 +136,8 @@ the sign-off command's ``-j``, the flow's threads, the equivalence threads and t
 simulator's.
 
 Run ci-steps-1: ``.ci/run`` on a clean clone of commit 6ba54c1 with an empty HOME. 20
-passed, 0 failed, in 14 min 1 s (841 s) and 4,601 s of CPU time. The bench helper of
-the eight-lane level ran simulations at up to 4 threads beside it for part of the run.
+passed, 0 failed, in 14 min 1 s (841 s) and 4,601 s of CPU time. A testbench run of
+the eight-lane level, at up to 4 threads, shared the machine for part of the run.
 
 .. list-table::
    :header-rows: 1
