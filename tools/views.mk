@@ -178,3 +178,20 @@ grade-views: $(GRADE_VIEWS_DIR)/mipgen_rtl.f
 
 grade-views-check:
 	$(MAKE) --no-print-directory views-check $(GRADE_VIEWS_ARGS)
+
+# mipgen_l8: the views of the eight-lane layout into build/l8/views, with its
+# patched RTL; its functional constraints are 1.0's
+L8_VIEWS_DIR   := $(L8_DIR)/views
+L8_VIEWS_STAMP := build/stamps/l8-views.stamp
+L8_VIEWS_ARGS   = VIEWS_DIR=$(L8_VIEWS_DIR) VIEWS_RESULTS=$(L8_FLOW_RESULTS) VIEWS_STAMP=$(L8_VIEWS_STAMP) \
+	VIEWS_SDC_func=$(L8_SDC)
+
+$(eval $(call views_rtl,$(L8_VIEWS_DIR),$(L8_RTL),$(L8_SRC_DONE)))
+
+.PHONY: l8-views l8-views-check
+l8-views: $(L8_VIEWS_DIR)/mipgen_rtl.f
+	$(MAKE) --no-print-directory views $(L8_VIEWS_ARGS)
+	@ls -l $^ $(L8_VIEWS_DIR)/rtl
+
+l8-views-check:
+	$(MAKE) --no-print-directory views-check $(L8_VIEWS_ARGS)
