@@ -52,8 +52,9 @@ help:
 	@echo "make check-release-1.0  the rebuilt 1.0 netlists and DEF against the release checksums"
 	@echo "make check-release-1.1  the rebuilt ECO netlists and DEF against the release 1.1 checksums"
 	@echo "make check-release-1.2  the rebuilt mipgen_1250 netlists and DEF against the release 1.2 checksums"
-	@echo "make signoff       the three levels through layout, sign-off and the project checks, and the rebuild checks"
-	@echo "make release       make signoff with the release bars, then the views of the three levels and the LEF checks"
+	@echo "make check-release-1.3  the rebuilt mipgen_l8 netlists and DEF against the release 1.3 checksums"
+	@echo "make signoff       the four levels through layout, sign-off and the project checks, and the rebuild checks"
+	@echo "make release       make signoff with the release bars, then the views of the four levels and the LEF checks"
 	@echo "make checks        the project checks on the final layout (CHECK_LAYOUT=3_place: the placed one)"
 	@echo "make eco-checks    the project checks on the final ECO layout"
 	@echo "make checks-selftest  each project check on a faulty copy of its input, where it must fail"
@@ -69,6 +70,7 @@ help:
 	@echo "make l8-checks     the project checks on its final layout"
 	@echo "make l8-check-floorplan  its floorplan check on the placed layout"
 	@echo "make l8-bench-long-tail  its bench on a copy with a longer tail, where it must fail"
+	@echo "make l8-views      its hand-off views in build/l8/views; make l8-views-check: them against flat timing"
 	@echo "make l8-images     the pictures of the eight-lane level"
 
 tables:
@@ -82,7 +84,7 @@ bench:
 	signoff run signoff/mipgen.toml --only lock,design,bench -j 4 --out build/signoff-bench
 
 # SIGNOFF_ARGS=--release applies the release bars; make release does that and
-# then builds and checks the hand-off views of the three levels. Both run the
+# then builds and checks the hand-off views of the four levels. Both run the
 # steps of their table side by side, each in its own log under build/steps.
 SIGNOFF_ARGS ?=
 STEPS_THREADS ?= 15
@@ -92,11 +94,11 @@ run_steps = SIGNOFF_ARGS="$(2)" python3 scripts/run_steps.py scripts/$(1).steps 
 
 signoff:
 	@$(call run_steps,signoff,$(SIGNOFF_ARGS)) || { echo "signoff: FAILED"; exit 1; }
-	@echo "signoff: all three levels passed"
+	@echo "signoff: all four levels passed"
 
 release:
 	@$(call run_steps,release,--release) || { echo "release: FAILED"; exit 1; }
-	@echo "release: all three levels passed"
+	@echo "release: all four levels passed"
 
 # patched sources, redone when the content of the released sources, the
 # patches or the script changes

@@ -1,4 +1,4 @@
-.PHONY: check-release-1.0 check-release-1.1 check-release-1.2 check-lef check-lef-1250 release-checks-selftest
+.PHONY: check-release-1.0 check-release-1.1 check-release-1.2 check-release-1.3 check-lef check-lef-1250 release-checks-selftest
 
 # release 1.0 as rebuilt here against the checksums of the release build
 RELEASE_SUMS  := runs/release_1_0.sha256
@@ -24,6 +24,15 @@ RELEASE_1_2_FAULTY := build/grade1250/flow/results/asap7/mipgen/base/6_final.def
 
 check-release-1.2:
 	scripts/check_release.sh $(RELEASE_1_2_SUMS) . $(RELEASE_1_2_FILES)
+
+# release 1.3, the eight-lane level mipgen_l8
+RELEASE_1_3_SUMS  := runs/release_1_3.sha256
+RELEASE_1_3_FILES := build/l8/synth/mipgen.v build/l8/flow/results/asap7/mipgen/base/6_final.v \
+	build/l8/flow/results/asap7/mipgen/base/6_final.def
+RELEASE_1_3_FAULTY := build/l8/flow/results/asap7/mipgen/base/6_final.def
+
+check-release-1.3:
+	scripts/check_release.sh $(RELEASE_1_3_SUMS) . $(RELEASE_1_3_FILES)
 
 # The ECO must keep the 1.0 abstract. The 1.0 LEF is rebuilt by make views and
 # first held to its release checksum, then compared pin by pin.
@@ -72,6 +81,14 @@ release-checks-selftest:
 	done
 	! scripts/check_release.sh $(RELEASE_1_2_SUMS) $(RELEASE_SELFTEST_DIR) $(RELEASE_1_2_FILES) > $(RELEASE_SELFTEST_DIR)/release_1_2.log 2>&1
 	grep -E '^check_release: FAIL $(RELEASE_1_2_FAULTY) differs from release 1\.2$$' $(RELEASE_SELFTEST_DIR)/release_1_2.log
+
+	mkdir -p $(RELEASE_SELFTEST_DIR)/build/l8/synth $(RELEASE_SELFTEST_DIR)/build/l8/flow/results/asap7/mipgen/base
+	python3 scripts/derive_faults.py m7_track $(RELEASE_1_3_FAULTY) $(RELEASE_SELFTEST_DIR)/$(RELEASE_1_3_FAULTY)
+	for file in $(filter-out $(RELEASE_1_3_FAULTY),$(RELEASE_1_3_FILES)); do \
+		ln -s $(CURDIR)/$$file $(RELEASE_SELFTEST_DIR)/$$file; \
+	done
+	! scripts/check_release.sh $(RELEASE_1_3_SUMS) $(RELEASE_SELFTEST_DIR) $(RELEASE_1_3_FILES) > $(RELEASE_SELFTEST_DIR)/release_1_3.log 2>&1
+	grep -E '^check_release: FAIL $(RELEASE_1_3_FAULTY) differs from release 1\.3$$' $(RELEASE_SELFTEST_DIR)/release_1_3.log
 
 	python3 scripts/derive_faults.py lef_pin $(RELEASE_LEF) $(RELEASE_SELFTEST_DIR)/mipgen.lef
 	! python3 scripts/compare_lef.py $(RELEASE_LEF) $(RELEASE_SELFTEST_DIR)/mipgen.lef > $(RELEASE_SELFTEST_DIR)/lef.log 2>&1
