@@ -117,8 +117,15 @@ eco-checks: $(ECO_SRC_DONE)
 # expression without commas).
 SELFTEST_DIR := build/checks/selftest
 
+# With SELFTEST_CASES set, only the cases it names run (CI splits the cases of
+# checks-selftest into steps that run side by side); a target that counts its
+# verdicts then expects as many as it names.
+SELFTEST_CASES ?=
+selftest_wanted = case " $(or $(SELFTEST_CASES),$(1)) " in *" $(1) "*) true;; *) false;; esac
+
 define selftest_case
-	@$(CHECK_PYTHON) scripts/derive_faults.py $(1) $($(3)) $(SELFTEST_DIR)/$(4)
+	@if $(call selftest_wanted,$(1)); then \
+	  $(CHECK_PYTHON) scripts/derive_faults.py $(1) $($(3)) $(SELFTEST_DIR)/$(4); fi
 	$(call selftest_run,$(1),$(2),$(3)=$(abspath $(SELFTEST_DIR)/$(4)),$(5))
 endef
 
@@ -126,7 +133,9 @@ endef
 # figure, where it must fail with the message given (name, check, assignment,
 # message)
 define selftest_run
-	@if $(MAKE) --no-print-directory check-$(2) $(3) CHECK_DIR=$(SELFTEST_DIR)/$(1) \
+	@if ! $(call selftest_wanted,$(1)); then \
+	  true; \
+	elif $(MAKE) --no-print-directory check-$(2) $(3) CHECK_DIR=$(SELFTEST_DIR)/$(1) \
 	    > $(SELFTEST_DIR)/$(1).log 2>&1; then \
 	  echo "selftest: $(1) passed check-$(2)"; echo fail >> $(SELFTEST_DIR)/verdicts; \
 	elif grep -E -m 3 '$(4)' $(SELFTEST_DIR)/$(1).log; then \
@@ -137,9 +146,14 @@ define selftest_run
 	fi
 endef
 
+SELFTEST_NAMES := scan_enable gate_enable control_x core_rows old_outline clock_delay die_area \
+	slvt_share m7_track loop_period loop_exception
+
 checks-selftest:
+	$(if $(filter-out $(SELFTEST_NAMES),$(SELFTEST_CASES)),$(error checks-selftest has no case $(filter-out $(SELFTEST_NAMES),$(SELFTEST_CASES))))
 	rm -rf $(SELFTEST_DIR)
 	mkdir -p $(SELFTEST_DIR)
+	touch $(SELFTEST_DIR)/verdicts
 	$(call selftest_case,scan_enable,scan,CHECK_NETLIST,scan_enable.v,^chain .*bits wrong +FAIL)
 	$(call selftest_case,gate_enable,scan,CHECK_NETLIST,gate_enable.v,^FAIL clock gate .* has SE from fault_tie_cell)
 	$(call selftest_case,control_x,reset,CHECK_NETLIST,control_x.v,^tile_tready: X or Z)
@@ -153,7 +167,7 @@ checks-selftest:
 	$(call selftest_case,loop_exception,loops,CHECK_SDC,loop_exception.sdc,^FAIL an exception names a running sum)
 	@passed=$$(grep -c '^pass' $(SELFTEST_DIR)/verdicts); failed=$$(grep -c '^fail' $(SELFTEST_DIR)/verdicts); \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$passed -eq 11 ] && [ $$failed -eq 0 ]
+	[ $$passed -eq $(words $(or $(SELFTEST_CASES),$(SELFTEST_NAMES))) ] && [ $$failed -eq 0 ]
 
 # mipgen_1250: the checks and the floorplan check on the level's final layout,
 # with its own sources, constraints and settings. The outline, pins and macros

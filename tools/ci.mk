@@ -63,9 +63,11 @@ ci-l8-equiv: $(L8_PLACED_DEF)
 	$(MAKE) --no-print-directory l8-equiv L8_EQ_LAYOUT=3_place
 
 # the project checks' self-test on the placed layout, with parasitics estimated
-# from placement
+# from placement; scripts/ci.steps runs its cases in four parts side by side
+# (SELFTEST_CASES), each in a folder of its own
+L8_SELFTEST_DIR ?= $(CI_DIR)/l8-selftest
 ci-l8-selftest: $(L8_PLACED_DEF)
 	$(MAKE) --no-print-directory checks-selftest CHECK_LAYOUT=3_place CHECK_DEF=$(L8_PLACED_DEF) \
 		CHECK_NETLIST=$(L8_PLACED_V) CHECK_SYNTH=$(L8_SYNTH_DIR)/mipgen.v CHECK_SPEF= \
 		CHECK_TB=$(L8_SRC)/tb CHECK_MODEL=$(L8_SRC)/model CHECK_DIE_AREA_MAX=$(L8_DIE_AREA_MAX) \
-		SELFTEST_DIR=$(CI_DIR)/l8-selftest
+		SELFTEST_DIR=$(L8_SELFTEST_DIR)
