@@ -18,7 +18,9 @@ VIEWS_SDC_shift ?= constraints/mipgen_shift.sdc
 
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_DB   = $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb
-VIEWS_ENV  = VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_FLAVORS="$(VIEWS_FLAVORS)" \
+# laypnr settings read before a timing model is written (none by default)
+VIEWS_TIMER_TCL ?=
+VIEWS_ENV  = VIEWS_TIMER_TCL=$(VIEWS_TIMER_TCL) VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_FLAVORS="$(VIEWS_FLAVORS)" \
 	VIEWS_MACROS="$(VIEWS_MACROS)" VIEWS_DB=$(VIEWS_DB)
 VIEWS_PNR  = $(FLOW_PNR) -exit -threads $(VIEWS_THREADS)
 
@@ -43,7 +45,7 @@ endif
 # redone when the database, the scripts or the constraints change
 $(VIEWS_STAMP): FORCE
 	@test -f $(VIEWS_DB) || { echo "views: $(VIEWS_DB) is missing, the flow has not reached $(VIEWS_STAGE)"; exit 1; }
-	@scripts/stamp.sh $@ $(VIEWS_DB) $(wildcard flow/views_*.tcl) scripts/drop_driving_cells.tcl scripts/lef_m7_open.py \
+	@scripts/stamp.sh $@ $(VIEWS_DB) $(wildcard flow/views_*.tcl) $(VIEWS_TIMER_TCL) scripts/drop_driving_cells.tcl scripts/lef_m7_open.py \
 		$(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_$(mode)))
 
 define views_model_sdc
@@ -180,11 +182,15 @@ grade-views-check:
 	$(MAKE) --no-print-directory views-check $(GRADE_VIEWS_ARGS)
 
 # mipgen_l8: the views of the eight-lane layout into build/l8/views, with its
-# patched RTL; its functional constraints are 1.0's
+# patched RTL; its functional constraints are 1.0's. Its models time the inputs
+# of a gate that carry one signal one by one (tools/views_timer.tcl), as sta and
+# the sign-off command do: laypnr's default, switching together, made the model
+# of tile_tuser[15] 6.8 ps slower than flat timing in sta, through an AO32 with
+# A2 and A3 on one net.
 L8_VIEWS_DIR   := $(L8_DIR)/views
 L8_VIEWS_STAMP := build/stamps/l8-views.stamp
 L8_VIEWS_ARGS   = VIEWS_DIR=$(L8_VIEWS_DIR) VIEWS_RESULTS=$(L8_FLOW_RESULTS) VIEWS_STAMP=$(L8_VIEWS_STAMP) \
-	VIEWS_SDC_func=$(L8_SDC)
+	VIEWS_SDC_func=$(L8_SDC) VIEWS_TIMER_TCL=tools/views_timer.tcl
 
 $(eval $(call views_rtl,$(L8_VIEWS_DIR),$(L8_RTL),$(L8_SRC_DONE)))
 
