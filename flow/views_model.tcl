@@ -4,12 +4,6 @@
 source [file join [file dirname [info script]] views_load.tcl]
 set spef $::env(VIEWS_SPEF)
 
-# the timer's settings of a level, where they differ from the layout tool's
-# defaults (VIEWS_TIMER_TCL, a script of the tool's own)
-if {[info exists ::env(VIEWS_TIMER_TCL)] && $::env(VIEWS_TIMER_TCL) ne ""} {
-  source $::env(VIEWS_TIMER_TCL)
-}
-
 # parasitics
 # A routed block is extracted with the platform's rules, which price each wire
 # with its neighbours, as the flow's final report does. setRC.tcl holds averages
