@@ -18,9 +18,10 @@ VIEWS_SDC_shift ?= constraints/mipgen_shift.sdc
 
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_DB   = $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb
-# laypnr settings read before a timing model is written (none by default)
-VIEWS_TIMER_TCL ?=
-VIEWS_ENV  = VIEWS_TIMER_TCL=$(VIEWS_TIMER_TCL) VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_FLAVORS="$(VIEWS_FLAVORS)" \
+# the script that writes a timing model: the flow's, or a wrapper of tools/ that
+# gives laypnr a setting first and then runs it
+VIEWS_MODEL_TCL ?= flow/views_model.tcl
+VIEWS_ENV  = VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_FLAVORS="$(VIEWS_FLAVORS)" \
 	VIEWS_MACROS="$(VIEWS_MACROS)" VIEWS_DB=$(VIEWS_DB)
 VIEWS_PNR  = $(FLOW_PNR) -exit -threads $(VIEWS_THREADS)
 
@@ -45,7 +46,7 @@ endif
 # redone when the database, the scripts or the constraints change
 $(VIEWS_STAMP): FORCE
 	@test -f $(VIEWS_DB) || { echo "views: $(VIEWS_DB) is missing, the flow has not reached $(VIEWS_STAGE)"; exit 1; }
-	@scripts/stamp.sh $@ $(VIEWS_DB) $(wildcard flow/views_*.tcl) $(VIEWS_TIMER_TCL) scripts/drop_driving_cells.tcl scripts/lef_m7_open.py \
+	@scripts/stamp.sh $@ $(VIEWS_DB) $(wildcard flow/views_*.tcl) $(VIEWS_MODEL_TCL) scripts/drop_driving_cells.tcl scripts/lef_m7_open.py \
 		$(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_$(mode)))
 
 define views_model_sdc
@@ -61,14 +62,14 @@ $(VIEWS_DIR)/mipgen_func_%.lib $(VIEWS_DIR)/mipgen_%.spef &: $(VIEWS_STAMP) $(VI
 	mkdir -p $(VIEWS_WORK)
 	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/mipgen_func_model.sdc VIEWS_MODE=func \
 		VIEWS_LIB=$(VIEWS_DIR)/mipgen_func_$*.lib VIEWS_SPEF=$(VIEWS_DIR)/mipgen_$*.spef \
-		$(VIEWS_PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_func_$*.log 2>&1 \
+		$(VIEWS_PNR) $(VIEWS_MODEL_TCL) > $(VIEWS_WORK)/model_func_$*.log 2>&1 \
 		|| { rm -f $(VIEWS_DIR)/mipgen_func_$*.lib $(VIEWS_DIR)/mipgen_$*.spef; tail -n 30 $(VIEWS_WORK)/model_func_$*.log; exit 1; }
 
 $(VIEWS_DIR)/mipgen_shift_%.lib: $(VIEWS_STAMP) $(VIEWS_WORK)/mipgen_shift_model.sdc $(VIEWS_DIR)/mipgen_%.spef
 	mkdir -p $(VIEWS_WORK)
 	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/mipgen_shift_model.sdc VIEWS_MODE=shift \
 		VIEWS_LIB=$@ VIEWS_SPEF=$(VIEWS_DIR)/mipgen_$*.spef VIEWS_SPEF_READ=1 \
-		$(VIEWS_PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_shift_$*.log 2>&1 \
+		$(VIEWS_PNR) $(VIEWS_MODEL_TCL) > $(VIEWS_WORK)/model_shift_$*.log 2>&1 \
 		|| { rm -f $@; tail -n 30 $(VIEWS_WORK)/model_shift_$*.log; exit 1; }
 
 $(VIEWS_DIR)/mipgen.lef $(VIEWS_DIR)/mipgen.v &: $(VIEWS_STAMP)
@@ -183,14 +184,14 @@ grade-views-check:
 
 # mipgen_l8: the views of the eight-lane layout into build/l8/views, with its
 # patched RTL; its functional constraints are 1.0's. Its models time the inputs
-# of a gate that carry one signal one by one (tools/views_timer.tcl), as sta and
+# of a gate that carry one signal one by one (tools/views_model_l8.tcl), as sta and
 # the sign-off command do: laypnr's default, switching together, made the model
 # of tile_tuser[15] 6.8 ps slower than flat timing in sta, through an AO32 with
 # A2 and A3 on one net.
 L8_VIEWS_DIR   := $(L8_DIR)/views
 L8_VIEWS_STAMP := build/stamps/l8-views.stamp
 L8_VIEWS_ARGS   = VIEWS_DIR=$(L8_VIEWS_DIR) VIEWS_RESULTS=$(L8_FLOW_RESULTS) VIEWS_STAMP=$(L8_VIEWS_STAMP) \
-	VIEWS_SDC_func=$(L8_SDC) VIEWS_TIMER_TCL=tools/views_timer.tcl
+	VIEWS_SDC_func=$(L8_SDC) VIEWS_MODEL_TCL=tools/views_model_l8.tcl
 
 $(eval $(call views_rtl,$(L8_VIEWS_DIR),$(L8_RTL),$(L8_SRC_DONE)))
 
