@@ -429,12 +429,15 @@ arrival at SS (sign-off limit 40 ps at 800 ps; 9.3 ps in ``make grade-checks``, 
 Eight-lane level mipgen_l8
 ==========================
 
-mipgen_l8, planned as release 1.3, is release 1.1's function with eight lanes at 889 ps:
-a tile in 128 cycles, 36 GB/s in (*RIME-MIPGEN specification*, section Eight-lane level).
-It is not a drop-in for the 1.0 slot. Its outline is its own, with the pins on the same
-edges and in the same order as 1.0, and its views are not written yet. The figures below
-come from sign-off runs l8-signoff-1 and l8-signoff-2 (SIGNOFF PASS, recorded) and
-``make l8-checks`` (``runs/l8_closure.rst``). The level is not released yet.
+mipgen_l8, release 1.3, is release 1.1's function with eight lanes at 889 ps: a tile in
+128 cycles, 36 GB/s in (*RIME-MIPGEN specification*, section Eight-lane level). It is not
+a drop-in for the 1.0 slot. Its outline is its own, with the pins on the same edges and
+in the same order as 1.0. ``make l8-views`` writes its hand-off set into
+``build/l8/views`` by the rules of the Views section, with the patched RTL and its file
+list (rtl/, mipgen_rtl.f), and ``make l8-views-check`` checks it at SS, TT and FF. The
+figures below come from sign-off runs l8-signoff-2 (recorded) and l8-signoff-3 (release
+bars), the views of run l8-views-2 and ``make l8-checks`` (``runs/l8_closure.rst``), and
+run release-1.3 rebuilt that layout bit for bit (``runs/release_1_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -455,6 +458,31 @@ come from sign-off runs l8-signoff-1 and l8-signoff-2 (SIGNOFF PASS, recorded) a
        budget and 1.14 mW leakage; static drop VDD 0.50%, VSS 0.63% with ideal supplies
    * - register map, software
      - as in 1.1
+   * - LEF, GDS
+     - new: the level's outline, pins at 1.0's edges and order on M4 (west), M6
+       (east) and M5 (south), VDD and VSS on M9, every used layer blocked over the
+       block but the reserved M7 tracks
+   * - Liberty, SDC, SPEF
+     - new, both modes at SS, TT and FF, each model written in a session with its
+       own corner alone. The models time the inputs of a gate that carry one signal
+       one by one, as sta and the sign-off command do; with the layout tool's default
+       (switching together) the model of tile_tuser[15] was 6.8 ps slower than flat
+       timing at SS. Models against flat timing: within 0.6 ps (func, 1,188 slacks)
+       and 0.5 ps (shift, 68 slacks) at SS, TT and FF, limit 5 ps.
+   * - clock insertion in the views
+     - clk_core at SS 180.2 ps early to 266.4 ps late (TT 135.5 to 201.8, FF 109.9 to
+       168.2), pclk at SS 65.3 to 84.6 ps (TT 49.6 to 62.9, FF 40.7 to 51.1); first
+       slew index, both edges. The top balances its clock to these figures.
+   * - RTL for simulation
+     - the patched copy that ``make l8-views`` writes beside the views; it differs
+       from 1.1 only in the default of LANES, 8
+   * - scan
+     - 15,662 scan flops: chains 0 to 15 on clk_core, twelve of 964 flops and four of
+       965, chain 16 of 234 on pclk (``make l8-checks`` in run release-1.3). Shift
+       needs 965 clk_core cycles to load every chain; the protocol is 1.0's.
+   * - running sums, M7
+     - ``mipgen_running_sums.rpt`` (level 4 +83.8 ps with the views' extraction at SS)
+       and ``mipgen_m7.rpt`` (1,229 reserved tracks, 127,976 M7 shapes, 0 faults)
 
 .. list-table:: Mean clk_core and pclk arrival of mipgen_l8, ps (sign-off clocks of l8-signoff-1)
    :header-rows: 1

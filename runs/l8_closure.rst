@@ -139,6 +139,76 @@ checks' self-test shows the ceiling failing at 30,000 um2. Then::
 The clock-tree check measures the mean arrival late with derates, 276.0 ps; sign-off's
 255.7 ps is the figure for the integration notes.
 
-Not done yet: a sign-off run with the release bars, the hand-off views and their check
-against flat timing, ``runs/release_1_3.sha256``, the level's place in ``make signoff``,
-and release 1.3.
+Release bars, checksums and views
+---------------------------------
+
+The machine was replaced between these runs and the ones above. ``make l8-src l8-synth
+l8-finish`` at 8 threads in an empty build folder on the new machine (commit 1dfe9af)
+took 1 min 45 s to GDS (synthesis 11 s); ``runs/release_1_3.sha256`` holds the checksums of its
+synthesized netlist, final netlist and final DEF (``scripts/release_checksums.sh 1.3``),
+and ``make check-release-1.3`` compares a rebuild with them.
+
+Run l8-signoff-3, ``signoff run signoff/mipgen_l8.toml --release -j 10`` on that layout,
+21 min 42 s beside the views at 4 threads: every figure equal to l8-signoff-2's, the release bars held (no pending row, the
+recorded figures within their tolerance of ``runs/signoff.csv``)::
+
+   PASS  record       21 of 21 items passed, 0 s
+   figures: bench_tile_cycles=128 bench_lanes=8 bench_tile_latency=78 synth_cells=69561
+   die_area_um2=34772 core_area_um2=33949 cell_area_um2=11865 wire_length_um=4.7965e+05
+   power_mw=80.737 period_ns=0.889 setup_slack_ns=0.040553 hold_slack_ns=0.012704
+   timed_endpoints=65366 exceptions=20 excepted_endpoints=1620 max_delays_ns=15.889
+   tile_cycles_x_lanes=1024 tile_cycles=128 lanes=8
+   SIGNOFF PASS mipgen_l8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run l8-views-1, ``make l8-views`` (GDS, LEF, netlist, SPEF and Liberty of both modes at SS,
+TT and FF, one session each, SDC of both modes, the running-sum and M7 reports, the
+patched RTL with its file list) and ``make l8-views-check`` at SS, failed at SS on one
+port::
+
+   check_views: FAIL tile_tuser[15] max slack 473.6 in the model, 480.3 flat
+   check_views: func, 1188 slacks at SS compared, largest difference -6.8 ps setup, -0.6 ps hold (limit 5)
+
+The path runs from tile_tuser[15] through an input buffer and two inverters of repair to
+an AO32 whose inputs A2 and A3 hang on the same net, then to u_tile_in.head_q[271]. The
+layout tool's timer, which writes the model, times two inputs of a gate that carry one
+signal as switching together and added 9.8 ps to that AO32's rising arc (its report_dcalc:
+"Inputs that switch together: delay 9.81"); sta, which gives the flat reference, and the
+sign-off command, which times in OpenROAD (``timing/func/SS/sta.log.cmd`` of its output),
+time them one by one: neither timer has that model. The rising path thus read 10.1 ps
+slower in the model's session (slack 473.6 against 483.8 flat). The models of releases 1.0
+to 1.2 stayed within 0.6 ps of flat timing with the default. The level's models are
+therefore written with that setting turned off, so that they follow the timer that signs
+the top off: ``tools/views_model_l8.tcl`` sets it and then runs the flow's
+``flow/views_model.tcl`` unchanged (``VIEWS_MODEL_TCL`` in ``make l8-views``). The views of
+1.0 to 1.2 are written with the default, as released.
+
+Run l8-views-2, the same views with that setting, and ``make l8-views-check`` at SS, TT and
+FF in turn, each against flat timing of the netlist and SPEF at its corner in sta:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - func, 1,188 slacks: setup, hold
+     - shift, 68 slacks: setup, hold
+   * - SS
+     - -0.6, -0.6 ps
+     - -0.5, -0.5 ps
+   * - TT
+     - -0.6, -0.3 ps
+     - -0.4, -0.3 ps
+   * - FF
+     - -0.4, -0.2 ps
+     - -0.3, -0.2 ps
+
+Limit 5 ps, and clock-to-output falls from SS to FF in all six models. The running-sum
+report of the views, with the views' own extraction at SS, gives level 4 +83.8 ps at
+u_reduce.l4_sum_q[95] (the sign-off SPEF gives +87.1 ps); the M7 report 1,229 reserved
+tracks, 127,976 M7 shapes, 0 faults. Clock insertion in the functional models (first slew
+index, rise and fall): clk_core 180.2 / 183.4 ps early to 253.1 / 266.4 ps late at SS,
+135.5 / 138.8 to 194.3 / 201.8 at TT, 109.9 / 113.0 to 161.6 / 168.2 at FF; pclk 65.3 /
+71.2 to 82.2 / 84.6 at SS, 49.6 / 51.9 to 61.9 / 62.9 at TT, 40.7 / 41.6 to 50.6 / 51.1 at
+FF.
+
+Release 1.3, with the level in ``make signoff`` and ``make release``, is recorded in
+``runs/release_1_3.rst``.

@@ -372,3 +372,58 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 79,001
      - 11,865
      - l8_closure.rst
+   * - l8-signoff-3
+     - mipgen_l8, RTL freeze (layout rebuilt from commit 1dfe9af, checksums of release 1.3)
+     - GDS, SIGNOFF PASS of mipgen_l8 with the release bars
+     - +40.6
+     - 0
+     - +12.7
+     - 
+     - 0 judged
+     - 79,001
+     - 11,865
+     - l8_closure.rst
+   * - l8-views-1
+     - mipgen_l8, RTL freeze
+     - hand-off views; views check failed at SS, tile_tuser[15] 6.8 ps from flat timing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - l8_closure.rst
+   * - l8-views-2
+     - mipgen_l8, RTL freeze
+     - hand-off views with tied gate inputs timed one by one; views check passed at SS, TT, FF (0.6 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - l8_closure.rst
+   * - release-1.3-a
+     - the four levels, commit 7e64ecd
+     - stopped: layouts rebuilt bit for bit, mipgen_l8's sign-off failed only its lock check (a locked flow script changed)
+     - +40.6
+     - 0
+     - +12.7
+     - 
+     - 0 judged
+     - 79,001
+     - 11,865
+     - release_1_3.rst
+   * - release-1.3
+     - mipgen_l8 on 47c4634 with ECO 1 and LANES = 8; the other levels as released
+     - GDS, SIGNOFF PASS of the four levels, release bars, from a clean clone of f6a30fa, 1 h 25 min 36 s
+     - +40.6
+     - 0
+     - +12.7
+     - 
+     - 0 judged
+     - 79,001
+     - 11,865
+     - release_1_3.rst
