@@ -380,7 +380,7 @@ design's documents, RTL, testbench and scripts.
 Eight-lane level
 ================
 
-The eight-lane level mipgen_l8, planned as release 1.3 (*RIME-MIPGEN specification*,
+The eight-lane level mipgen_l8, released as 1.3 (*RIME-MIPGEN specification*,
 section Eight-lane level), had the same kind of review, on the derivative plan and the
 released design's documents, RTL, ECO patches, testbench and scripts.
 
@@ -450,5 +450,7 @@ released design's documents, RTL, ECO patches, testbench and scripts.
      - CI's time is measured per step, before and after, in runs/build_time.rst. The
        bench, coverage and mutants of levels whose sources are all locked moved to
        make signoff, since the lock check in CI proves those sources unchanged.
-     - run ci-serial (47 min 31 s, 18 steps one after another) and run ci-steps-1
-       (14 min 1 s, 20 steps side by side)
+     - run ci-serial (47 min 31 s, 18 steps one after another), run ci-steps-1
+       (14 min 1 s, 20 steps side by side), run ci-steps-2 (22 min 3 s with
+       mipgen_l8 placed), and on the replacing machine runs ci-steps-2b (10 min 0 s,
+       the same table) and ci-steps-3 (8 min 24 s, the self-test in four parts)

@@ -9,7 +9,7 @@ across tiles for levels 6 to 11, and streams the encoded mip texels to the store
 beside the tiles. The block is hardened on ASAP7 as one flat block, ``mipgen``,
 closed at 889 ps (1,125 MHz) on clk_core at the SS corner (0.63 V, 100 C). Releases 1.0
 to 1.2 are built with L = 4 filter lanes, so the block takes a tile in 256 cycles, which
-is 18 GB/s of tile data. The level mipgen_l8, planned as release 1.3, is built with
+is 18 GB/s of tile data. The level mipgen_l8, release 1.3, is built with
 L = 8 and takes a tile in 128 cycles, 36 GB/s (section Eight-lane level).
 
 What is seen at the ports and registers, including the texel arithmetic, the output
@@ -1134,7 +1134,7 @@ Expected and measured figures
 Eight-lane level
 ================
 
-The level mipgen_l8, planned as release 1.3, builds release 1.1's function, ECO 1
+The level mipgen_l8, release 1.3, builds release 1.1's function, ECO 1
 included, with L = 8. clk_core stays at 889 ps (1,125 MHz) at SS, 0.63 V and 100 C. A
 tile takes 128 cycles, so the input carries 36 GB/s. It is a new implementation with an
 outline of its own, not a drop-in for the 1.0 slot: the top takes a new abstract, with

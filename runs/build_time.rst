@@ -456,3 +456,81 @@ are the next step to shorten the run; they were not tried.
 What was not measured: the stages of release-1.2 one by one, whose logs are gone with its
 machine; the comparison is of the whole run. Peak memory counts the largest process of a
 step, not the sum of its processes.
+
+CI with the self-test in parts
+------------------------------
+
+The machine was replaced after run ci-steps-2. On the new one the same steps take about
+half the time, so the change is measured on it against the old table.
+
+Run ci-steps-2b: ``.ci/run`` on a clean clone of commit 1dfe9af (the table of ci-steps-2)
+with an empty HOME, alone on the new machine. 24 passed, 0 failed, in 10 min 0 s (600 s),
+3,619 s of CPU time. The self-test of the project checks (376 s, eleven cases one after
+another) ran beside the level's bench, coverage and mutants (397 s at 7 threads), and the
+ECO and speed-grade steps again waited for threads until 463 s.
+
+The table then changed (commit 818b3c4): the self-test runs in four parts side by side,
+each a step of its own at one or two threads (``SELFTEST_CASES``: the three simulations,
+two outline cases, two clock cases, and the SLVT, M7 and two loop cases), the level's
+early check starts first after placement, and the steps that need nothing else wait for
+the eight-lane sources, so that the eight-lane synthesis and bench take the threads first.
+
+Run ci-steps-3: ``.ci/run`` on a clean clone of commit d5b62a8 with an empty HOME, alone on
+the machine. 27 passed, 0 failed, in 8 min 24 s (504 s; 510 s with the set-up of
+``.ci/run``), 3,494 s of CPU time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start, s
+     - wall, s
+     - CPU, s
+     - threads
+   * - l8-sources, l8-synthesis, l8-placement
+     - 0, 0, 47
+     - 0, 16, 40
+     - 0, 33, 102
+     - 1, 8, 8
+   * - l8-function
+     - 16
+     - 373
+     - 1,610
+     - 7
+   * - l8-early
+     - 87
+     - 205
+     - 501
+     - 4
+   * - l8-selftest-sim, -tree, -clock, -layout
+     - 87, 87, 87, 100
+     - 13, 94, 101, 194
+     - 16, 94, 101, 194
+     - 2, 1, 1, 1
+   * - l8-placed, l8-floorplan, l8-equivalence, l8-long-tail
+     - 100, 292, 302, 0
+     - 63, 10, 22, 47
+     - 63, 10, 50, 95
+     - 1, 4, 8, 4
+   * - synthesis, early (release 1.0)
+     - 324, 334
+     - 10, 68
+     - 20, 158
+     - 8, 4
+   * - ECO 1: synthesis, equivalence, early
+     - 389, 398, 402
+     - 9, 17, 68
+     - 19, 38, 161
+     - 8, 8, 4
+   * - speed grade: synthesis, equivalence, early
+     - 416, 426, 440
+     - 10, 14, 64
+     - 20, 34, 149
+     - 8, 8, 4
+
+The self-test's four parts ended at 294 s, against 434 s for the whole self-test in
+ci-steps-2b; the run ended 96 s sooner. Its limit is now the level's bench, coverage and
+mutants (373 s at 7 threads from 16 s) and the short steps of the released levels, which
+still start after it, when 8 threads come free at 389 s. The simulation cases take 13 s
+since each fails at once on its faulty netlist; the loop cases (194 s) are the longest
+part.

@@ -427,3 +427,25 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 79,001
      - 11,865
      - release_1_3.rst
+   * - ci-steps-2b
+     - as in ci-steps-2 (commit 1dfe9af), on the replacing machine
+     - CI's 24 steps side by side, 24 passed in 10 min 0 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - build_time.rst
+   * - ci-steps-3
+     - release 1.3 (commit d5b62a8)
+     - CI's 27 steps, the self-test in four parts, 27 passed in 8 min 24 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - build_time.rst
