@@ -534,3 +534,11 @@ mutants (373 s at 7 threads from 16 s) and the short steps of the released level
 still start after it, when 8 threads come free at 389 s. The simulation cases take 13 s
 since each fails at once on its faulty netlist; the loop cases (194 s) are the longest
 part.
+
+Run ci-steps-4: ``.ci/run`` on a clean clone of commit 6f2bfbe (the same table, docs
+changed only), with an empty HOME, alone on the machine: 27 passed, 0 failed, in
+10 min 31 s (631 s), 4,538 s of CPU time. Every step took 20 to 50% more wall time than
+in ci-steps-3 (the bench, coverage and mutants 464 s against 373 s, with 2,038 s of CPU
+against 1,610 s), so this machine's speed varies by that much from run to run. The gain
+of 96 s from ci-steps-2b to ci-steps-3 lies within that spread and is not shown by these
+runs alone; the order of the steps, which the tables give, is what changed.

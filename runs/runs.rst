@@ -449,3 +449,14 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 
      - 
      - build_time.rst
+   * - ci-steps-4
+     - release 1.3 (commit 6f2bfbe)
+     - CI's 27 steps, 27 passed in 10 min 31 s, every step 20 to 50% slower than in ci-steps-3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - build_time.rst
