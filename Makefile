@@ -16,6 +16,7 @@ ECO_DESIGN   := eco/mipgen_eco1.json
 include tools/synth.mk
 include tools/grade1250.mk
 include tools/l8.mk
+include tools/b0.mk
 include tools/equiv.mk
 include tools/flow.mk
 include tools/eco.mk
