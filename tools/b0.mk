@@ -94,3 +94,28 @@ B0_EQ_ARGS = $(if $(filter synth,$(B0_EQ_LAYOUT)),\
 
 b0-equiv: $(B0_SYNTH_DIR)/mipgen.v
 	$(MAKE) --no-print-directory equiv $(B0_EQ_ARGS) EQ_STAGES=$(B0_SYNTH_DIR)/stages EQ_RTL="$(B0_RTL)"
+
+# ECO 2 trial: format code 3 as RGBA8 UNORM and metal revision 0x01, made in
+# metal on a scratch copy of B0's routed database. Its patched RTL is
+# synthesized here as the reference for equivalence.
+B0_ECO2_DIR       := $(B0_DIR)/eco2
+B0_ECO2_SRC       := $(B0_ECO2_DIR)/src
+B0_ECO2_SRC_DONE  := $(B0_ECO2_SRC)/patches.txt
+B0_ECO2_DESIGN    := b0/eco2/mipgen_l8_b0_eco2.json
+B0_ECO2_PATCHES   := $(B0_PATCHES) $(sort $(wildcard b0/eco2/*.patch))
+B0_ECO2_SYNTH_DIR := $(B0_ECO2_DIR)/synth
+B0_ECO2_RTL       := $(call design_files,$(B0_ECO2_DESIGN))
+
+build/stamps/b0-eco2-src.stamp: FORCE
+	@scripts/stamp.sh $@ $(sort $(shell find rtl model tb -type f)) $(B0_ECO2_PATCHES) scripts/level_src.sh
+
+$(B0_ECO2_SRC_DONE): build/stamps/b0-eco2-src.stamp
+	scripts/level_src.sh $(B0_ECO2_SRC) $(B0_ECO2_PATCHES) || { rm -rf $(B0_ECO2_SRC); exit 1; }
+	printf '%s\n' $(B0_ECO2_PATCHES) > $@
+
+.PHONY: b0-eco2-src b0-eco2-synth
+b0-eco2-src: $(B0_ECO2_SRC_DONE)
+
+b0-eco2-synth: $(B0_ECO2_SYNTH_DIR)/mipgen.v
+
+$(eval $(call synth_level,$(B0_ECO2_SYNTH_DIR),$(B0_ECO2_DESIGN),$(B0_ECO2_RTL),build/stamps/b0-eco2-synth.stamp,$(B0_ECO2_SRC_DONE),$(B0_SDC)))
