@@ -21,6 +21,7 @@ include tools/equiv.mk
 include tools/flow.mk
 include tools/eco.mk
 include tools/views.mk
+include b0/images.mk
 include tools/ci.mk
 include tools/checks.mk
 include release_checks.mk
@@ -54,8 +55,8 @@ help:
 	@echo "make check-release-1.1  the rebuilt ECO netlists and DEF against the release 1.1 checksums"
 	@echo "make check-release-1.2  the rebuilt mipgen_1250 netlists and DEF against the release 1.2 checksums"
 	@echo "make check-release-1.3  the rebuilt mipgen_l8 netlists and DEF against the release 1.3 checksums"
-	@echo "make signoff       the four levels through layout, sign-off and the project checks, and the rebuild checks"
-	@echo "make release       make signoff with the release bars, then the views of the four levels and the LEF checks"
+	@echo "make signoff       the five levels through layout, sign-off and the project checks, and the rebuild checks"
+	@echo "make release       make signoff with the release bars, then the views of the five levels and the LEF checks"
 	@echo "make checks        the project checks on the final layout (CHECK_LAYOUT=3_place: the placed one)"
 	@echo "make eco-checks    the project checks on the final ECO layout"
 	@echo "make checks-selftest  each project check on a faulty copy of its input, where it must fail"
@@ -95,11 +96,11 @@ run_steps = SIGNOFF_ARGS="$(2)" python3 scripts/run_steps.py scripts/$(1).steps 
 
 signoff:
 	@$(call run_steps,signoff,$(SIGNOFF_ARGS)) || { echo "signoff: FAILED"; exit 1; }
-	@echo "signoff: all four levels passed"
+	@echo "signoff: all five levels passed"
 
 release:
 	@$(call run_steps,release,--release) || { echo "release: FAILED"; exit 1; }
-	@echo "release: all four levels passed"
+	@echo "release: all five levels passed"
 
 # patched sources, redone when the content of the released sources, the
 # patches or the script changes
