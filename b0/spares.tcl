@@ -458,6 +458,89 @@ foreach {unit patterns} $units {
     [spares::microns [$box xMin]] [spares::microns [$box yMin]]]
 }
 
+# reach: clusters where the grid leaves a point of the core farther than the
+# reach from every cluster, such as the channels between the partial-sum SRAMs
+# and the accumulators' box, each as close to that point as the sites allow
+proc spares::centres {} {
+  variable block
+  set centres {}
+  foreach inst [$block getInsts] {
+    if { [string match spare_*_tielo [$inst getName]] } {
+      set box [$inst getBBox]
+      lappend centres [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  return $centres
+}
+
+proc spares::farthest { points centres } {
+  set worst -1
+  set worst_point ""
+  foreach point $points {
+    lassign $point x y
+    set nearest ""
+    foreach centre $centres {
+      lassign $centre cx cy
+      set distance [expr { hypot($x - $cx, $y - $cy) }]
+      if { $nearest eq "" || $distance < $nearest } {
+        set nearest $distance
+      }
+    }
+    if { $nearest > $worst } {
+      set worst $nearest
+      set worst_point $point
+    }
+  }
+  return [list $worst {*}$worst_point]
+}
+
+set reach [spares::um [spares::setting MIPGEN_SPARE_REACH 16.5]]
+set step [spares::um 2]
+set points {}
+for { set y [expr { [$core yMin] + $step / 2 }] } { $y < [$core yMax] } { incr y $step } {
+  for { set x [expr { [$core xMin] + $step / 2 }] } { $x < [$core xMax] } { incr x $step } {
+    set in_macro 0
+    foreach keepout $spares::keepouts {
+      lassign $keepout name left bottom right top
+      if { $name ne "accumulators" && $x > $left && $x < $right && $y > $bottom && $y < $top } {
+        set in_macro 1
+        break
+      }
+    }
+    if { !$in_macro } {
+      lappend points [list $x $y]
+    }
+  }
+}
+set filled 0
+set unreached {}
+for { set round 0 } { $round < 24 } { incr round } {
+  lassign [spares::farthest $points [concat [spares::centres] $unreached]] distance x y
+  if { $distance <= $reach } {
+    break
+  }
+  # out of the accumulators' box, to its nearest edge
+  set clearance [spares::um 1.5]
+  lassign [lindex $spares::keepouts end] name left bottom right top
+  if { $x > $left && $x < $right && $y > $bottom && $y < $top } {
+    set moves [list [list [expr { $x - $left }] [expr { $left - $clearance }] $y] \
+      [list [expr { $right - $x }] [expr { $right + $clearance }] $y] \
+      [list [expr { $y - $bottom }] $x [expr { $bottom - $clearance }]] \
+      [list [expr { $top - $y }] $x [expr { $top + $clearance }]]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] -> x y
+  }
+  if { [spares::place_cluster "reach_$round" $x $y [spares::um 6] 24] } {
+    incr filled
+  } else {
+    lappend unreached [list $x $y]
+    utl::warn FLW 1005 [format "no free sites for a spare cluster near %.1f %.1f um" \
+      [spares::microns $x] [spares::microns $y]]
+  }
+}
+lassign [spares::farthest $points [spares::centres]] distance x y
+utl::info FLW 1006 [format "%d clusters added for reach; farthest core point %.1f um from a cluster, at %.1f %.1f um" \
+  $filled [spares::microns $distance] [spares::microns $x] [spares::microns $y]]
+
 global_connect
 
 set total 0
@@ -469,6 +552,6 @@ foreach master_name [lsort [dict keys $spares::counts]] {
   set area [expr { $area + $count * double([$master getWidth]) * [$master getHeight] }]
   utl::info FLW 1003 "spare $master_name: $count"
 }
-utl::info FLW 1004 [format "spares: %d clusters, %d on the grid and %d beside units, %d cells with the 8 opposite ties, %.1f um2, %.2f%% of the core" \
-  [expr { $grid + [llength $units] / 2 }] $grid [expr { [llength $units] / 2 }] $total \
+utl::info FLW 1004 [format "spares: %d clusters, %d on the grid and %d beside units or for reach, %d cells with the 8 opposite ties, %.1f um2, %.2f%% of the core" \
+  [expr { $grid + [llength $units] / 2 + $filled }] $grid [expr { [llength $units] / 2 + $filled }] $total \
   [expr { $area / 1e6 }] [expr { 100.0 * $area / ([$core dx] * double([$core dy])) }]]

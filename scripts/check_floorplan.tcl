@@ -1,5 +1,6 @@
 # floorplan and scan targets of the placed block
 # usage: CHECK_DEF=placed.def CHECK_NETLIST=mipgen.v [CHECK_CONFIG=config.mk] [CHECK_REFERENCE_DEF=release.def]
+#   [CHECK_SPARE_PREFIX=spare_]
 #   openroad -exit -no_init scripts/check_floorplan.tcl
 set root [file normalize [file join [file dirname [info script]] ..]]
 set failures 0
@@ -300,12 +301,45 @@ foreach line [split [read $netlist] "\n"] {
 }
 close $netlist
 expect {[dict size $unknown] == 0} "netlist cells all known to the LEFs [dict keys $unknown]"
+
+# spare cells are placed by the layout, not synthesized, and count as cells of
+# the plan
+set spare_prefix ""
+if { [info exists ::env(CHECK_SPARE_PREFIX)] } {
+  set spare_prefix $::env(CHECK_SPARE_PREFIX)
+}
+proc is_spare { name } {
+  global spare_prefix
+  expr { $spare_prefix ne "" && [string first $spare_prefix $name] == 0 }
+}
+if { $spare_prefix ne "" } {
+  set spare_count 0
+  set spare_area 0.0
+  set placed_count 0
+  set placed_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [regexp {^(TAPCELL|FILLER|FILL|DECAP)} [$master getName]] } {
+      continue
+    }
+    incr placed_count
+    set placed_area [expr { $placed_area + [area_of $master] }]
+    if { [is_spare [$inst getName]] } {
+      incr spare_count
+      set spare_area [expr { $spare_area + [area_of $master] }]
+    }
+  }
+  expect {$spare_count > 0} [format "spares %s*: %d cells, %.1f um2, %.2f%% of the %d placed standard cells and %.2f%% of their area" \
+    $spare_prefix $spare_count $spare_area [expr { $placed_count ? 100.0 * $spare_count / $placed_count : 0 }] $placed_count \
+    [expr { $placed_area > 0 ? 100.0 * $spare_area / $placed_area : 0 }]]
+  set cell_area [expr { $cell_area + $spare_area }]
+}
 set utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
 if { [dict exists $settings MIPGEN_UTILIZATION_MAX] } {
   set cap [setting MIPGEN_UTILIZATION_MAX]
   expect {[string is double -strict $cap] && $utilization <= $cap} \
-    [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2), at most %s%%" [expr { 100 * $utilization }] \
-      $cell_area $macro_area [expr { [string is double -strict $cap] ? [format %g [expr { 100 * $cap }]] : "'$cap'" }]]
+    [format "utilization %.2f%% (cells %.1f um2%s, macros %.1f um2), at most %s%%" [expr { 100 * $utilization }] \
+      $cell_area [expr { $spare_prefix ne "" ? " with the spares" : "" }] $macro_area [expr { [string is double -strict $cap] ? [format %g [expr { 100 * $cap }]] : "'$cap'" }]]
 } else {
   expect {abs($utilization - [setting MIPGEN_UTILIZATION]) <= 0.005} \
     [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2)" [expr { 100 * $utilization }] $cell_area $macro_area]
@@ -668,12 +702,15 @@ proc reach { net } {
 }
 
 set scan_flops {}
+set spare_flops {}
 set plain {}
 set async {}
 set se_wrong 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [regexp {^SDFH} $master] } {
+  if { [regexp {^SDFH} $master] && [is_spare [$inst getName]] } {
+    dict set spare_flops [$inst getName] 1
+  } elseif { [regexp {^SDFH} $master] } {
     dict set scan_flops [$inst getName] [root_port [[$inst findITerm CLK] getNet]]
     set se [[$inst findITerm SE] getNet]
     if { $se eq "NULL" || [root_port $se] ne "scan_en" } {
@@ -703,8 +740,13 @@ for { set i 0 } { $i <= $expected } { incr i } {
       set net $net_out
       break
     }
+    if { [dict exists $spare_flops [$next getName]] } {
+      fail "chain $i passes spare [$next getName]"
+      dict set spare_flops [$next getName] 2
+    } else {
+      dict set domains [dict get $scan_flops [$next getName]] 1
+    }
     dict set visited [$next getName] 1
-    dict set domains [dict get $scan_flops [$next getName]] 1
     set last $next
     incr length
     set net [[$next findITerm QN] getNet]
@@ -728,8 +770,13 @@ for { set i 0 } { $i <= $expected } { incr i } {
   expect {$length > 0 && $ends && [dict keys $domains] eq $domain && !$synchronizer} \
     "chain $i: $length flops on [dict keys $domains], reaches scan_out\[$i\]: $ends, ends on a first stage: $synchronizer"
 }
-expect {[dict size $visited] == [dict size $scan_flops]} \
-  "[dict size $visited] of [dict size $scan_flops] scan flops on a chain"
+set chained_spares [llength [lsearch -all -exact [dict values $spare_flops] 2]]
+expect {[dict size $visited] - $chained_spares == [dict size $scan_flops]} \
+  "[expr { [dict size $visited] - $chained_spares }] of [dict size $scan_flops] scan flops on a chain"
+if { $spare_prefix ne "" } {
+  expect {[dict size $spare_flops] > 0 && $chained_spares == 0} \
+    "[dict size $spare_flops] spare scan flops, $chained_spares of them on a chain"
+}
 
 puts "[expr { $failures ? "FAILED" : "PASSED" }]: $failures of [expr { $checks + $failures }] checks failed"
 exit [expr { $failures ? 1 : 0 }]

@@ -2,6 +2,8 @@
 # A faulty copy of a good netlist, DEF or LEF for the self-tests of the layout
 # and release checks: usage derive_faults.py FAULT IN OUT, one fault of those
 # listed in FAULTS
+import json
+import math
 import re
 import sys
 
@@ -288,6 +290,198 @@ def lef_m7_obstruction(text):
     return text[:match.end(1)] + rect + text[match.end(1):]
 
 
+# B0's metal-revision ties: the tie of bit 3 removed and its net tied to a
+# constant, as synthesis would fold it, or to the net of bit 0's tie
+def metal_tie(text, replacement):
+    match = re.search(r"^\s*TIE(LO|HI)x\w+\s+\\u_apb_regs\.g_metal_revision\[3\]\.u_bit\.g_(?:low|high)\.u_tie\s*"
+                      r"\(\s*\.[LH]\(\s*(\\\S+\s|\w+)\s*\)\s*\);\n", text, re.M)
+    source = re.search(r"\\u_apb_regs\.g_metal_revision\[0\]\.u_bit\.g_(?:low|high)\.u_tie\s*"
+                       r"\(\s*\.[LH]\(\s*(\\\S+\s|\w+)\s*\)", text)
+    if not match or not source:
+        raise SystemExit("FAIL no metal-revision ties of bits 0 and 3")
+    net = match.group(2).strip()
+    value = {"constant": "1'b%d" % (match.group(1) == "HI"), "shared": source.group(1).strip()}[replacement]
+    print("metal revision: tie of bit 3 removed, its net %s tied to %s" % (net, value))
+    text = text[:match.start()] + "\n" + text[match.end():]
+    return add_before_end(text, "  assign %s%s = %s%s;\n" % (
+        net, " " if net.startswith("\\") else "", value, " " if value.startswith("\\") else ""))
+
+
+def metal_folded(text):
+    return metal_tie(text, "constant")
+
+
+def metal_shared(text):
+    return metal_tie(text, "shared")
+
+
+def component_entries(text):
+    match, entries = components(text)
+    placed = []
+    for index, entry in enumerate(entries):
+        found = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry, re.S)
+        if found:
+            placed.append((index, found.group(1).replace("\\", ""), found.group(2),
+                           int(found.group(3)), int(found.group(4))))
+    return match, entries, placed
+
+
+# the opposite tie of metal-revision bit 3 moved 10 um east
+def opposite_moved(text):
+    match, entries, placed = component_entries(text)
+    bit = [item for item in placed if item[1].startswith("u_apb_regs.g_metal_revision[3].")]
+    if not bit:
+        raise SystemExit("FAIL no metal-revision tie of bit 3")
+    _, _, master, x, y = bit[0]
+    opposite = "TIEHI" if master.startswith("TIELO") else "TIELO"
+    candidates = sorted((abs(item[3] - x) + abs(item[4] - y), item) for item in placed
+                        if item[2].startswith(opposite) and "opposite" in item[1])
+    if not candidates:
+        raise SystemExit("FAIL no opposite tie named *opposite* in the layout")
+    index, name, _, x, y = candidates[0][1]
+    entries[index] = re.sub(r"\( (-?\d+) (-?\d+) \)", "( %d %d )" % (x + 10000, y), entries[index], count=1)
+    print("metal revision: %s moved from x %.3f to %.3f um" % (name, x / 1000.0, (x + 10000) / 1000.0))
+    return replace_section(text, match, "COMPONENTS", entries)
+
+
+def spare_ties(text):
+    """Spare tie nets: each spare tie with the cells on its net."""
+    _, _, placed = component_entries(text)
+    names = {item[1] for item in placed if item[1].startswith("spare_")}
+    net_match = section(text, "NETS")
+    clusters = {}
+    for entry in re.findall(r"[^;]*;\n?", net_match.group(2)):
+        head = entry.split(" + ")[0]
+        pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+        if pins and all(inst in names for inst, _ in pins) and any(pin in ("H", "L") for _, pin in pins):
+            for inst, _ in pins:
+                clusters.setdefault(inst, set()).update(other for other, _ in pins)
+    return placed, clusters
+
+
+# the spare cluster nearest the die's centre removed, with its tie nets: the
+# cells on the nets of its TIELO and of the TIEHI of the same name
+def spare_removed(text):
+    placed, linked = spare_ties(text)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    where = {item[1]: item for item in placed}
+    lows = [name for name in linked if name.endswith("_tielo") and name[:-2] + "hi" in linked]
+    if not die or not lows:
+        raise SystemExit("FAIL no DIEAREA or no spare tie pairs")
+    centre_x = (int(die.group(1)) + int(die.group(3))) / 2
+    centre_y = (int(die.group(2)) + int(die.group(4))) / 2
+    start = min(lows, key=lambda name: math.hypot(where[name][3] - centre_x, where[name][4] - centre_y))
+    cluster = linked[start] | linked[start[:-2] + "hi"]
+    match, entries, _ = component_entries(text)
+    kept = [entry for entry in entries
+            if not (entry.split() and len(entry.split()) > 1 and entry.split()[1].replace("\\", "") in cluster)]
+    print("spares: cluster of %s removed, %d cells at %.1f %.1f um" % (
+        start, len(cluster), where[start][3] / 1000.0, where[start][4] / 1000.0))
+    text = replace_section(text, match, "COMPONENTS", kept)
+    net_match = section(text, "NETS")
+    nets = [entry for entry in re.findall(r"[^;]*;\n?", net_match.group(2))
+            if not any(inst.replace("\\", "") in cluster for inst, _ in re.findall(r"\( (\S+) (\S+) \)",
+                                                                                    entry.split(" + ")[0]))]
+    return replace_section(text, net_match, "NETS", nets)
+
+
+# the output of the first spare inverter on the net of the first functional
+# flop's D input
+def spare_driven(text):
+    _, _, placed = component_entries(text)
+    inverter = sorted(item[1] for item in placed if item[1].startswith("spare_") and item[2].startswith("INVx"))
+    if not inverter:
+        raise SystemExit("FAIL no spare inverter")
+    net_match = section(text, "NETS")
+    entries = re.findall(r"[^;]*;\n?", net_match.group(2))
+    for index, entry in enumerate(entries):
+        head = entry.split(" + ")[0]
+        found = re.search(r"\( (\S+) D \)", head)
+        if found and not found.group(1).startswith("spare_"):
+            entries[index] = entry.replace(found.group(0), "%s ( %s Y )" % (found.group(0), inverter[0]), 1)
+            print("spares: %s/Y joined to net %s" % (inverter[0], entry.split()[1]))
+            return replace_section(text, net_match, "NETS", entries)
+    raise SystemExit("FAIL no net on a D input")
+
+
+# eight copies of every spare, placed on the original, which the plan's
+# utilization must count
+def spare_copies(text):
+    match, entries, placed = component_entries(text)
+    spares = [entry for entry in entries if entry.split()[1:2] and entry.split()[1].startswith("spare_")]
+    if not spares:
+        raise SystemExit("FAIL no spares")
+    for copy in range(8):
+        entries += [entry.replace(" - spare_", " - spare_copy%d_" % copy, 1) for entry in spares]
+    print("spares: %d spares copied eight times" % len(spares))
+    return replace_section(text, match, "COMPONENTS", entries)
+
+
+# the first spare scan flop spliced into a chain before the first functional
+# scan flop
+def spare_chained(text):
+    statements = list(re.finditer(r"^\s*SDFHx\w+\s+(\\\S+|\w+)\s*\(([^;]*)\);", text, re.M))
+    spare = next((item for item in statements if item.group(1).lstrip("\\").startswith("spare_")), None)
+    flop = next((item for item in statements if not item.group(1).lstrip("\\").startswith("spare_")), None)
+    if not spare or not flop:
+        raise SystemExit("FAIL no spare and functional scan flops")
+    scan_in = re.search(r"\.SI\(([^)]*)\)", flop.group(2))
+    spare_body = re.sub(r"\.SI\([^)]*\)", ".SI(%s)" % scan_in.group(1), spare.group(2))
+    spare_body = re.sub(r"\.QN\([^)]*\)", ".QN(fault_spare_q)", spare_body)
+    if ".QN(" not in spare.group(2):
+        spare_body += ",\n    .QN(fault_spare_q)"
+    flop_body = flop.group(2).replace(scan_in.group(0), ".SI(fault_spare_q)", 1)
+    print("scan: %s spliced before %s" % (spare.group(1), flop.group(1)))
+    pieces = sorted([(spare.span(2), spare_body), (flop.span(2), flop_body)], reverse=True)
+    for (start, end), body in pieces:
+        text = text[:start] + body + text[end:]
+    return add_before_end(text, "  wire fault_spare_q;\n")
+
+
+# the same in a DEF: the spare takes the first functional scan flop's SI net,
+# and its QN drives that flop's SI
+def spare_stitched(text):
+    _, _, placed = component_entries(text)
+    flops = sorted(item[1] for item in placed if item[2].startswith("SDFH"))
+    spare = next((name for name in flops if name.startswith("spare_")), None)
+    if spare is None:
+        raise SystemExit("FAIL no spare scan flop")
+    net_match = section(text, "NETS")
+    entries = re.findall(r"[^;]*;\n?", net_match.group(2))
+    escaped = {}
+    feed = None
+    for index, entry in enumerate(entries):
+        head = entry.split(" + ")[0]
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head):
+            escaped[inst.replace("\\", "")] = inst
+            if pin == "SI" and inst.replace("\\", "") == spare:
+                entries[index] = entry.replace("( %s SI )" % inst, "", 1)
+            elif pin == "SI" and feed is None and not inst.startswith("spare_") and \
+                    inst.replace("\\", "") in flops:
+                feed = (index, inst)
+    if feed is None:
+        raise SystemExit("FAIL no functional scan flop on a net")
+    index, flop = feed
+    entries[index] = entries[index].replace("( %s SI )" % flop, "( %s SI )" % escaped[spare], 1)
+    entries.append("    - fault_spare_q ( %s QN ) ( %s SI ) + USE SIGNAL ;\n" % (escaped[spare], flop))
+    print("scan: %s stitched before %s" % (spare, flop.replace("\\", "")))
+    return replace_section(text, net_match, "NETS", entries)
+
+
+# a sign-off report with the mean clk_core arrival at TT moved 11 ps further
+# from A0's
+def arrival_moved(text):
+    from check_arrival import FIGURE, REFERENCE
+    report = json.loads(text)
+    name = FIGURE % "TT"
+    if not isinstance(report.get("figures", {}).get(name), (int, float)):
+        raise SystemExit("FAIL no figure %s" % name)
+    away = 1 if 1000.0 * report["figures"][name] >= REFERENCE["TT"] else -1
+    report["figures"][name] += away * 0.011
+    print("arrival: %s moved to %.4f ns" % (name, report["figures"][name]))
+    return json.dumps(report, indent=2) + "\n"
+
+
 FAULTS = {
     "scan_enable": scan_enable,
     "gate_enable": gate_enable,
@@ -305,6 +499,15 @@ FAULTS = {
     "netlist_flavor": netlist_flavor,
     "lef_pin": lef_pin,
     "lef_m7_obstruction": lef_m7_obstruction,
+    "metal_folded": metal_folded,
+    "metal_shared": metal_shared,
+    "opposite_moved": opposite_moved,
+    "spare_removed": spare_removed,
+    "spare_driven": spare_driven,
+    "spare_copies": spare_copies,
+    "spare_chained": spare_chained,
+    "spare_stitched": spare_stitched,
+    "arrival_moved": arrival_moved,
 }
 
 

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 # Scan chains of a netlist: usage scan_chains.py NETLIST.v CHAINS.svh
 # Follows every chain from scan_in[i] through SI pins to scan_out[i] and writes
-# the lengths and output polarities that the shift testbench expects.
+# the lengths and output polarities that the shift testbench expects. With
+# CHECK_SPARE_PREFIX set, scan flops of that name are spares, which must be on
+# no chain.
+import os
 import sys
 
 import netlist
@@ -91,6 +94,11 @@ def main():
     faults = []
 
     scan_flops = {name for name, cell in design.cells.items() if cell.master.startswith(SCAN_FLOP)}
+    spare_prefix = os.environ.get("CHECK_SPARE_PREFIX", "")
+    spares = {name for name in scan_flops if spare_prefix and name.startswith(spare_prefix)}
+    if spare_prefix and not spares:
+        faults.append("no scan flop named %s*, the spares that CHECK_SPARE_PREFIX names" % spare_prefix)
+    scan_flops -= spares
     clocks = {}
     lengths = []
     polarities = []
@@ -115,6 +123,8 @@ def main():
             if item.name in on_chain:
                 faults.append("chain %d passes %s a second time" % (chain, item.name))
                 break
+            if item.name in spares:
+                faults.append("chain %d passes spare %s" % (chain, item.name))
             on_chain.add(item.name)
             flops.append(item)
             inversions += 1
@@ -147,6 +157,8 @@ def main():
             faults.append("clock gate %s has SE from %s%s" % (
                 gate.name, where, ", inverted" if inversions % 2 else ""))
     print("%d scan flops, %d on chains; %d clock gates" % (len(scan_flops), len(on_chain), len(gates)))
+    if spare_prefix:
+        print("%d scan flops named %s*, spares on no chain, left out" % (len(spares), spare_prefix))
 
     with open(sys.argv[2], "w") as handle:
         handle.write("// written by scripts/scan_chains.py from %s\n" % sys.argv[1])
