@@ -24,6 +24,8 @@ include tools/views.mk
 include b0/images.mk
 include tools/ci.mk
 include tools/checks.mk
+include b0/checks.mk
+include tools/b0_checks.mk
 include release_checks.mk
 
 .PHONY: help tables check-tables bench signoff release checks checks-selftest ci clean images \

@@ -1,4 +1,5 @@
-.PHONY: check-release-1.0 check-release-1.1 check-release-1.2 check-release-1.3 check-lef check-lef-1250 release-checks-selftest
+.PHONY: check-release-1.0 check-release-1.1 check-release-1.2 check-release-1.3 check-release-1.4 check-lef check-lef-1250 \
+	check-lef-b0 release-checks-selftest
 
 # release 1.0 as rebuilt here against the checksums of the release build
 RELEASE_SUMS  := runs/release_1_0.sha256
@@ -34,6 +35,15 @@ RELEASE_1_3_FAULTY := build/l8/flow/results/asap7/mipgen/base/6_final.def
 check-release-1.3:
 	scripts/check_release.sh $(RELEASE_1_3_SUMS) . $(RELEASE_1_3_FILES)
 
+# release 1.4, stepping B0 of the eight-lane level, the base of metal-only changes
+RELEASE_1_4_SUMS  := runs/release_1_4.sha256
+RELEASE_1_4_FILES := build/b0/synth/mipgen.v build/b0/flow/results/asap7/mipgen/base/6_final.v \
+	build/b0/flow/results/asap7/mipgen/base/6_final.def
+RELEASE_1_4_FAULTY := build/b0/flow/results/asap7/mipgen/base/6_final.def
+
+check-release-1.4:
+	scripts/check_release.sh $(RELEASE_1_4_SUMS) . $(RELEASE_1_4_FILES)
+
 # The ECO must keep the 1.0 abstract. The 1.0 LEF is rebuilt by make views and
 # first held to its release checksum, then compared pin by pin.
 RELEASE_LEF := build/views/mipgen.lef
@@ -50,6 +60,14 @@ GRADE1250_LEF ?= build/grade1250/views/mipgen.lef
 check-lef-1250:
 	scripts/check_release.sh $(RELEASE_SUMS) . $(RELEASE_LEF)
 	python3 scripts/compare_abstract.py $(RELEASE_LEF) $(GRADE1250_LEF)
+
+# B0 replaces A0 at the top: the outline, the pins and the open reserved M7 tracks
+# of A0's abstract must stay.
+L8_LEF ?= $(L8_VIEWS_DIR)/mipgen.lef
+B0_LEF ?= $(B0_VIEWS_DIR)/mipgen.lef
+
+check-lef-b0:
+	python3 scripts/compare_abstract.py $(L8_LEF) $(B0_LEF)
 
 # each check on a copy of its good input with one fault, where it must fail
 # with the message given
@@ -90,6 +108,13 @@ release-checks-selftest:
 	! scripts/check_release.sh $(RELEASE_1_3_SUMS) $(RELEASE_SELFTEST_DIR) $(RELEASE_1_3_FILES) > $(RELEASE_SELFTEST_DIR)/release_1_3.log 2>&1
 	grep -E '^check_release: FAIL $(RELEASE_1_3_FAULTY) differs from release 1\.3$$' $(RELEASE_SELFTEST_DIR)/release_1_3.log
 
+	mkdir -p $(RELEASE_SELFTEST_DIR)/build/b0/synth $(RELEASE_SELFTEST_DIR)/build/b0/flow/results/asap7/mipgen/base
+	python3 scripts/derive_faults.py m7_track $(RELEASE_1_4_FAULTY) $(RELEASE_SELFTEST_DIR)/$(RELEASE_1_4_FAULTY)
+	for file in $(filter-out $(RELEASE_1_4_FAULTY),$(RELEASE_1_4_FILES)); do \
+		ln -s $(CURDIR)/$$file $(RELEASE_SELFTEST_DIR)/$$file; \
+	done
+	! scripts/check_release.sh $(RELEASE_1_4_SUMS) $(RELEASE_SELFTEST_DIR) $(RELEASE_1_4_FILES) > $(RELEASE_SELFTEST_DIR)/release_1_4.log 2>&1
+	grep -E '^check_release: FAIL $(RELEASE_1_4_FAULTY) differs from release 1\.4$$' $(RELEASE_SELFTEST_DIR)/release_1_4.log
 	python3 scripts/derive_faults.py lef_pin $(RELEASE_LEF) $(RELEASE_SELFTEST_DIR)/mipgen.lef
 	! python3 scripts/compare_lef.py $(RELEASE_LEF) $(RELEASE_SELFTEST_DIR)/mipgen.lef > $(RELEASE_SELFTEST_DIR)/lef.log 2>&1
 	grep -E '^compare_lef: FAIL pin .* moved' $(RELEASE_SELFTEST_DIR)/lef.log
