@@ -5,9 +5,12 @@ CI_DIR := build/ci
 CI_JOBS ?= 4
 L8_PLACED_DEF := $(L8_FLOW_RESULTS)/3_place.def
 L8_PLACED_V := $(L8_FLOW_RESULTS)/3_place.v
+B0_PLACED_DEF := $(B0_FLOW_RESULTS)/3_place.def
+B0_PLACED_V := $(B0_FLOW_RESULTS)/3_place.v
 
 .PHONY: ci-design ci-early ci-eco-design ci-eco-early ci-grade-design ci-grade-early ci-l8-function ci-l8-placed \
-	ci-l8-placed-checks ci-l8-floorplan ci-l8-early ci-l8-equiv ci-l8-selftest
+	ci-l8-placed-checks ci-l8-floorplan ci-l8-early ci-l8-equiv ci-l8-selftest ci-l8-design ci-b0-function \
+	ci-b0-placed ci-b0-placed-checks ci-b0-floorplan ci-b0-early ci-b0-equiv ci-b0-selftest
 
 # Release 1.0, ECO 1 and the speed grade: the lock and the design check. Their
 # sources are all locked, so the lock check proves them unchanged, and make
@@ -32,7 +35,12 @@ ci-grade-design: grade-src
 ci-grade-early: grade-synth
 	signoff run signoff/mipgen_1250.toml --early $(GRADE_SYNTH_DIR)/mipgen.v -j $(CI_JOBS) --out $(CI_DIR)/grade1250-early
 
-# the eight-lane level, the level under work, on its patched sources
+# The eight-lane level A0, released as 1.3: its sources are locked, and make
+# signoff runs its testbench, coverage and mutants in full.
+ci-l8-design: l8-src
+	signoff run signoff/mipgen_l8.toml --only lock,design -j $(CI_JOBS) --out $(CI_DIR)/l8-design
+
+# the eight-lane level, on its patched sources
 ci-l8-function: l8-src
 	signoff run signoff/mipgen_l8.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/l8-function
 
@@ -71,3 +79,36 @@ ci-l8-selftest: $(L8_PLACED_DEF)
 		CHECK_NETLIST=$(L8_PLACED_V) CHECK_SYNTH=$(L8_SYNTH_DIR)/mipgen.v CHECK_SPEF= \
 		CHECK_TB=$(L8_SRC)/tb CHECK_MODEL=$(L8_SRC)/model CHECK_DIE_AREA_MAX=$(L8_DIE_AREA_MAX) \
 		SELFTEST_DIR=$(L8_SELFTEST_DIR)
+
+# stepping B0, the level under work, on its patched sources, with the same
+# steps as the eight-lane level had
+ci-b0-function: b0-src
+	signoff run signoff/mipgen_l8_b0.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/b0-function
+
+ci-b0-placed: b0-place
+	$(MAKE) --no-print-directory $(B0_PLACED_DEF)
+
+$(B0_PLACED_DEF) $(B0_PLACED_V) &: $(B0_FLOW_RESULTS)/3_place.odb
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $< $(B0_PLACED_DEF) $(B0_PLACED_V) \
+		> $(B0_FLOW_WORK)/write_placed.tcl
+	$(FLOW_PNR) -exit $(B0_FLOW_WORK)/write_placed.tcl > $(B0_FLOW_WORK)/write_placed.log 2>&1 \
+		|| { rm -f $(B0_PLACED_DEF) $(B0_PLACED_V); tail -n 20 $(B0_FLOW_WORK)/write_placed.log; exit 1; }
+
+ci-b0-placed-checks: $(B0_PLACED_DEF)
+	CHECK_DEF=$(B0_PLACED_DEF) $(FLOW_OPENROAD) -exit -no_init scripts/check_placed.tcl
+
+ci-b0-floorplan: $(B0_PLACED_DEF)
+	$(MAKE) --no-print-directory b0-check-floorplan B0_FLOORPLAN_DEF=$(B0_PLACED_DEF)
+
+ci-b0-early: $(B0_PLACED_DEF)
+	signoff run signoff/mipgen_l8_b0.toml --early $(B0_PLACED_DEF) -j $(CI_JOBS) --out $(CI_DIR)/b0-early
+
+ci-b0-equiv: $(B0_PLACED_DEF)
+	$(MAKE) --no-print-directory b0-equiv B0_EQ_LAYOUT=3_place
+
+B0_SELFTEST_DIR ?= $(CI_DIR)/b0-selftest
+ci-b0-selftest: $(B0_PLACED_DEF)
+	$(MAKE) --no-print-directory checks-selftest CHECK_LAYOUT=3_place CHECK_DEF=$(B0_PLACED_DEF) \
+		CHECK_NETLIST=$(B0_PLACED_V) CHECK_SYNTH=$(B0_SYNTH_DIR)/mipgen.v CHECK_SPEF= \
+		CHECK_TB=$(B0_SRC)/tb CHECK_MODEL=$(B0_SRC)/model CHECK_DIE_AREA_MAX=$(B0_DIE_AREA_MAX) \
+		CHECK_SPARE_PREFIX=$(B0_SPARE_PREFIX) SELFTEST_DIR=$(B0_SELFTEST_DIR)

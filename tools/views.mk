@@ -202,3 +202,25 @@ l8-views: $(L8_VIEWS_DIR)/mipgen_rtl.f
 
 l8-views-check:
 	$(MAKE) --no-print-directory views-check $(L8_VIEWS_ARGS)
+
+# mipgen_l8_b0: the views of stepping B0 into build/b0/views, with its patched
+# RTL and the list of its spare cells. Its models are written as mipgen_l8's,
+# with the inputs of a gate that carry one signal timed one by one.
+B0_VIEWS_DIR   := $(B0_DIR)/views
+B0_VIEWS_STAMP := build/stamps/b0-views.stamp
+B0_VIEWS_ARGS   = VIEWS_DIR=$(B0_VIEWS_DIR) VIEWS_RESULTS=$(B0_FLOW_RESULTS) VIEWS_STAMP=$(B0_VIEWS_STAMP) \
+	VIEWS_SDC_func=$(B0_SDC) VIEWS_MODEL_TCL=tools/views_model_l8.tcl
+
+$(eval $(call views_rtl,$(B0_VIEWS_DIR),$(B0_RTL),$(B0_SRC_DONE)))
+
+$(B0_VIEWS_DIR)/mipgen_spares.txt: $(B0_FLOW_RESULTS)/6_final.def scripts/spare_list.py
+	mkdir -p $(@D)
+	python3 scripts/spare_list.py $< $@
+
+.PHONY: b0-views b0-views-check
+b0-views: $(B0_VIEWS_DIR)/mipgen_rtl.f $(B0_VIEWS_DIR)/mipgen_spares.txt
+	$(MAKE) --no-print-directory views $(B0_VIEWS_ARGS)
+	@ls -l $^ $(B0_VIEWS_DIR)/rtl
+
+b0-views-check:
+	$(MAKE) --no-print-directory views-check $(B0_VIEWS_ARGS)
