@@ -108,7 +108,8 @@ def main():
             for shape in list(shapes.each(db.Shapes.STexts)):
                 shapes.erase(shape)
 
-    # grid clusters are named by row and column, the others by the unit beside them
+    # grid clusters are named by row and column, those added for reach by number,
+    # the others by the unit beside them
     macro_layer = layout.layer(1000, 0)
     grid_layer = layout.layer(1001, 0)
     unit_layer = layout.layer(1002, 0)
@@ -122,6 +123,8 @@ def main():
         marker = bounds(boxes, MARKER)
         if re.match(r"^\d+_\d+$", tag):
             top.shapes(grid_layer).insert(marker)
+        elif tag.startswith("reach_"):
+            top.shapes(unit_layer).insert(marker)
         else:
             units += 1
             top.shapes(unit_layer).insert(marker)
@@ -159,7 +162,7 @@ def main():
     height = round(width * (die.height() + 2) / (die.width() + 2))
     view.save_image(png, width, height)
     cells = sum(len(boxes) for boxes in clusters.values())
-    print("spare_image: %d spare cells in %d clusters (%d beside units) red and orange, %d metal-revision "
+    print("spare_image: %d spare cells in %d clusters (%d beside units, labelled) red and orange, %d metal-revision "
           "ties and opposites green, written %s (%d x %d)"
           % (cells, len(clusters), units, len(ties), png, width, height))
 
