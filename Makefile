@@ -22,6 +22,7 @@ include tools/flow.mk
 include tools/eco.mk
 include tools/views.mk
 include b0/images.mk
+include tools/b0_eco2.mk
 include tools/ci.mk
 include tools/checks.mk
 include b0/checks.mk
