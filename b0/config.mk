@@ -20,3 +20,13 @@ export MIPGEN_SPARE_PITCH       = 21
 export MIPGEN_SPARE_MACRO_HALO  = $(MACRO_PLACE_HALO)
 # um around the running-sum accumulators kept free of spares
 export MIPGEN_SPARE_LOOP_MARGIN = 5
+
+# clock tree
+# ps, A0's mean clk_core register arrival after its tree with the flow's placement
+# parasitics at SS (the same estimate on A0's 4_1_cts database; 255.7 ps by
+# sign-off). b0/post_cts.tcl pads the root toward it, a buffer at a time, while
+# the tree lacks more than half a step.
+export POST_CTS_TCL              = $(MIPGEN_B0_DIR)/post_cts.tcl
+export MIPGEN_CLOCK_MEAN_TARGET  = 291.8
+export MIPGEN_CLOCK_PAD_CELL     = BUFx4_ASAP7_75t_L
+export MIPGEN_CLOCK_PAD_STEP     = 12
