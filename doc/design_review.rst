@@ -454,3 +454,77 @@ released design's documents, RTL, ECO patches, testbench and scripts.
        (14 min 1 s, 20 steps side by side), run ci-steps-2 (22 min 3 s with
        mipgen_l8 placed), and on the replacing machine runs ci-steps-2b (10 min 0 s,
        the same table) and ci-steps-3 (8 min 24 s, the self-test in four parts)
+   * - R1
+     - Every spare was dont_touch, the scan flop included, and the flops were in the
+       database before the tree was built. A dont_touch flop stops the tree builder,
+       the stitching stops on a scan flop whose clock reaches no clock port, and the
+       scan check fails on a scan flop outside every chain.
+     - serious
+     - The spare flops are not dont_touch but FIRM and held by the spare check. The
+       spares go in after the stitching, and the scan checks skip the spare names.
+     - B0's layout through the tree with 73 spare flops; ``make b0-checks`` (scan:
+       15,662 flops on 17 chains, the spare flops on none) and the self-test cases
+       spare_chained and spare_stitched
+   * - R2
+     - Routing only the touched nets on B0's routed database while holding M5 and up
+       also moves neighbouring nets and clock trunks, and lowering the top layer on a
+       routed database stops at the old guides, so the frozen layers and the
+       nets-rerouted goal fail.
+     - serious
+     - The changed nets are routed in a scratch session from B0's DEF with every other
+       net held as special wiring, on M1 to M4, and the wiring is spliced into the
+       patched DEF.
+     - ECO 2 trial (``runs/b0_eco2_trial.rst``): frozen passes with V4 and M5 to M9
+       unchanged, 8 nets rerouted
+   * - R3
+     - B0's tree is built anew among 1% more cells while the top balances its clock
+       to A0's mean arrival, so a B0 tree some ps away shifts every port path
+       against the top.
+     - serious
+     - B0's mean clk_core arrival is held within 10 ps of A0's at each corner by a
+       project check, and B0 brings its own views. The layout pads the root when the
+       tree falls short.
+     - ``make b0-check-arrival`` on B0's sign-off clocks at SS, TT and FF, and its
+       self-test cases arrival_missing and arrival_moved
+   * - R4
+     - After ECO 2 the patched RTL has no format error, so the reference synthesis
+       drops the format-error pulse registers as constants, while the metal-only
+       change keeps them, and equivalence fails on registers in one netlist only.
+     - serious
+     - The patched RTL keeps tile_in's and cfg_core's error_pulse_q by a keep
+       attribute, so the reference holds them too.
+     - the ECO 2 trial's equivalence against the patched RTL's synthesis (all 15,666
+       registers paired)
+   * - R5
+     - A directed case with two tiles pending in crosstile at once cannot be written:
+       a record is released only after crosstile's end-of-tile marker, so the next
+       tile on the other record is admitted only after crosstile has taken the
+       waiting one.
+     - serious
+     - Each point that release 1.3's bench never reached gets a directed case or a
+       formal proof that it cannot be reached, after which its mutant is listed as
+       unreachable with the proof. An undecided proof fails.
+     - ``make b0-proofs`` and B0's mutant draw (``runs/b0_bench.rst``)
+   * - R6
+     - mipgen_l8's bench already takes 28.1 s of its 40 s budget, and B0 adds cases and
+       three seeds.
+     - minor
+     - New cases go into existing runs, and the seeds loop inside one run.
+     - B0's bench time (``runs/b0_bench.rst``)
+   * - R7
+     - Nothing held B0 fixed as the base of B1: a rebuild that differed from the
+       released B0 would pass every check while B1's metal no longer fits.
+     - minor
+     - B0's netlists and final DEF get release 1.4 checksums, and B1 checks the
+       rebuilt B0 against them before its script runs.
+     - ``make check-release-1.4`` (runs/release_1_4.sha256) and its faulty copy in
+       ``make release-checks-selftest``
+   * - R8
+     - A spare flop with a tied clock and no chain cannot be used in metal without
+       changing the tree's sinks and the chains, which a metal-only frozen table
+       keeps.
+     - minor
+     - The specification states that such an ECO joins the clock pin to a gated leaf
+       of its domain and the flop to a chain of that domain in metal, listed under its
+       frozen exceptions.
+     - none until an ECO needs a flop

@@ -508,3 +508,36 @@ run release-1.3 rebuilt that layout bit for bit (``runs/release_1_3.rst``).
 The clk_core port registers lie within 10.4 ps of the mean arrival at SS by sign-off
 (limit 44.45 ps) and within 11.3 ps by ``make l8-checks`` (limit 30 ps). The eight SRAM
 clock pins lead the register mean by 49.4 ps on average.
+
+Stepping B0, mipgen_l8_b0
+=========================
+
+mipgen_l8_b0, release 1.4, is stepping B0 of the eight-lane block: A0 (release 1.3)
+respun on all layers with spare cells and an ID register (*RIME-MIPGEN
+specification*, section Stepping B0 with spare cells). It drops into A0's place with
+no change at the top: the outline, pins, pin order, M8 and M9 grid and open M7 tracks
+are A0's, and the sign-off's frozen table holds them against A0's final DEF. The top
+must still time B0 with B0's own views, since every cell, the tree and the signal
+wiring are new. ``make b0-views`` writes the hand-off set into ``build/b0/views`` by
+the rules of the Views section, with the patched RTL, its file list and the spare list
+(``mipgen_spares.txt``: instance, cell, place and orientation of every spare and
+opposite tie), and ``make b0-views-check`` checks it at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change for the top
+   * - outline, pins, power grid
+     - none: A0's, held by the frozen table and by ``make check-lef-b0`` (B0's
+       abstract against A0's: outline, pins and open reserved M7 tracks)
+   * - register map, software
+     - ID at 0x014 reads 0x4D470100 (part 0x4D47, layer revision 0x01, metal
+       revision 0x00) without apb_pslverr; A0 answers 0x014 with apb_pslverr
+   * - clock insertion
+     - mean clk_core arrival within 10 ps of A0's (table below); the top keeps A0's
+       balance, and times B0 with its views
+   * - spares
+     - 73 clusters of 15 cells, 1,095 cells, leakage only; listed in
+       ``mipgen_spares.txt``. A metal-only change uses them and changes no base layer

@@ -491,6 +491,12 @@ aligned. Bits not listed read 0 and ignore writes.
      - RO
      - 0 at core reset
      - [31:0] beats accepted since the core reset, wrapping
+   * - 0x014
+     - ID
+     - RO
+     - see text
+     - [31:16] PART, 0x4D47. [15:8] LAYER_REVISION. [7:0] METAL_REVISION. In
+       mipgen_l8_b0 only.
    * - 0x040 + 4t
      - TARGET_t, t = 0 to 7
      - RW
@@ -501,6 +507,11 @@ aligned. Bits not listed read 0 and ignore writes.
 GAMMA set makes the target's RGBA8 sRGB tiles filter in gamma space, as RGBA8 UNORM
 (see Texel formats). In release 1.0 bit 1 of TARGET_t read 0 and ignored writes, so
 software that wrote 1 there now changes the filtering of its sRGB tiles.
+
+ID names the part and its stepping and is not changed by any reset. mipgen_l8_b0
+(stepping B0) reads 0x4D470100: layer revision 0x01 and metal revision 0x00. A
+stepping made in metal only raises the metal revision. The other levels do not
+decode 0x014, so a read there ends with apb_pslverr and read data 0.
 
 STATUS[1] and STATUS[2] follow the core through a two-flop synchronizer and are not
 reset by presetn. CTRL.COMMIT, STATUS[0] and STATUS[3] read 0 after an APB reset,
@@ -519,15 +530,16 @@ cycles the value read is exact. Neither counter is changed by presetn.
 
    * - Case
      - Effect
-   * - address not in the map, or apb_paddr[1:0] not 0
+   * - address not in the map, or apb_paddr[1:0] not 0 (0x014 is in the map of
+       mipgen_l8_b0 only)
      - no register changes, read data 0
    * - write to TARGET_t while a commit is open
      - no effect
    * - write to TARGET_t with LAST_LEVEL of 0 or 12 to 15
      - no effect, ENABLE and GAMMA are not written either
 
-Every other transfer completes with apb_pslverr low. A write to STATUS, TILE_COUNT or
-BEAT_COUNT has no effect. A write of COMMIT = 1 while a commit is open has no effect.
+Every other transfer completes with apb_pslverr low. A write to STATUS, TILE_COUNT,
+BEAT_COUNT or ID has no effect. A write of COMMIT = 1 while a commit is open has no effect.
 A write to any address other than TARGET_t leaves every TARGET_t unchanged, also where
 address bits 4:2 equal a target's index (a write of 0x2 to ERROR does not change
 TARGET_2).

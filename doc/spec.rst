@@ -1230,3 +1230,122 @@ kills 27 of 30 mutants, 18 of the 20 in control logic (run l8-function-1).
 Sign-off is ``signoff run signoff/mipgen_l8.toml``, with the project checks on the
 level's final layout and its floorplan check (``make l8-checks``) and the floorplan
 check on the placed layout (``make l8-check-floorplan``).
+
+Stepping B0 with spare cells
+============================
+
+Release 1.3's eight-lane block is stepping A0. Its respin on all layers is stepping
+B0, the level mipgen_l8_b0, release 1.4. B0 adds spare cells, so that later changes
+can be made in metal alone, and an ID register whose metal revision can be changed in
+metal. It is a drop-in for A0 at the top: the same outline, pins and pin order, M8
+and M9 grid, open M7 tracks, and a mean clk_core arrival within 10 ps of A0's. B0
+brings its own views, with which the top times it again. A metal-only change on B0
+(B1 and later) fits only B0's base layers, so B0's netlists and final DEF carry
+release checksums of their own.
+
+Sources and build
+-----------------
+
+The level's sources are release 1.3's, the released ones with ECO 1's and mipgen_l8's
+patches, with the level's own patches after them, copied into build/b0/src.
+b0/rtl.patch adds the ID register to apb_regs, the tie wrapper rtl/mipgen_tie.v, and
+an overflow assertion on each staging SRAM's write queue. The bench patches are
+described under Verification of B0. The design description, the layout settings and
+hooks, and the level's checks are in b0/, and the sign-off configuration is
+signoff/mipgen_l8_b0.toml, which includes the locked limits (mipgen_l8's, with the
+die-area goal at A0's die of 34,773 um2) and a frozen table against A0's final DEF
+(ports, pins, pin order, outline, M8 and M9). The constraints are mipgen's.
+
+ID register
+-----------
+
+ID at 0x014 reads 0x4D470100 in B0: part number 0x4D47, layer revision 0x01, metal
+revision 0x00 (*RIME-MIPGEN interface*, section Registers). The part number and
+layer revision are constants. Each metal-revision bit is driven by its own tie cell,
+an instance of mipgen_tie that synthesis keeps as instantiated and the layout keeps
+by name and dont_touch. Beside each, the layout places an unused tie of the opposite
+value in the next site, so that moving one net from one tie to the other flips the
+bit. ``make b0-check-metal-revision`` shows on the final netlist and DEF that each
+bit's read path into u_apb_regs.rdata_q starts at its own tie with the opposite tie
+beside it.
+
+Spare cells
+-----------
+
+A spare cluster holds 15 cells, all LVT: INVx2, INVx4, BUFx2, BUFx4, NAND2x1,
+NAND2x2, NOR2x1, NOR2x2, AOI22x1, OAI22x1, XOR2x2, AO22x1, one scan flop SDFHx1, and
+a TIEHI and a TIELO of its own. Every input is tied to the cluster's ties, at the
+value that turns the gate's series stack off, and every output is open. The gates and
+ties are dont_touch. The flop is not, because a dont_touch flop stops the tree
+builder. It is held by its FIRM placement and by the spare check. Its CLK, D, SI and
+SE are tied, so it is neither a sink of the clock tree nor on a scan chain.
+
+b0/spares.tcl places the clusters after scan stitching and before detailed placement,
+in the hook that runs the stitching (b0/post_global_place.tcl). Clusters stand on an
+11 x 7 grid of 21.25 x 20.75 um over the core, outside the SRAM halos and outside
+the box of the running-sum accumulators with 5 um around it. Five more clusters stand
+beside the placed logic of tile_in's header, tile_in's order check, apb_regs,
+cfg_core and drain, where control changes land. Where the grid leaves a point of the
+core more than 16.5 um from every cluster (the channels between the partial-sum
+SRAMs, the rows above them and the accumulators' box), a cluster is added as close to
+that point as the sites allow. Each cluster goes within a few um of its target where
+it covers the least placed-cell area, because clusters dropped onto the grid points
+pushed lane_sum's pair-sum adders aside by up to 13 um and cost that path 130 ps.
+
+.. list-table:: Spare cells of B0 (layout of run b0-signoff-layout-3)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - clusters
+     - 73: 51 on the grid, 5 beside units, 17 for reach
+   * - spare cells
+     - 1,095, 73 of each of 15 types, 1.37% of 80,217 placed cells, 133.4 um2
+   * - metal-revision ties and opposites
+     - 8 TIELO kept from synthesis, 8 TIEHI placed beside them
+   * - farthest point of the core from a spare of each type
+     - 16.96 um (SDFHx1), limit 18.56 um
+
+The spare check (``make b0-check-spares``) takes the final DEF. It gives the
+inventory by type, the farthest point of the core outside the macros and their halos
+from the nearest spare of each type, sampled every 0.5 um, and it fails if that
+distance exceeds 1.25 times the half diagonal of the grid (18.56 um), if an input is
+not tied or an output is not open, if a spare is on a chain or a clock net, or if a
+cluster is missing. The limit catches a single lost cluster in the open, which leaves
+about 21 um. Spares are not scan-tested and draw leakage only.
+
+A later ECO that uses a spare flop joins its CLK to a gated leaf of the clock domain
+of the logic it serves and puts the flop on a chain of that domain, both in metal, and
+lists both under its frozen table's exceptions (the tree's sinks and the chains).
+
+Floorplan and clock tree
+------------------------
+
+Die, core, pins, pin order, macro places, power grid and tree plan are A0's, built by
+the same hooks. Utilization by the plan's definition rises from 53.92% to 54.23% with
+the ID register and the spares, and the level's floorplan check caps it at 55% and
+gives the spares' share.
+
+The tree is built anew among the spares. The tree builder's insertion moved by more
+than 20 ps with small changes of placement: the layout with the reach clusters gave
+a mean clk_core arrival of 233.9 ps at SS by sign-off against A0's 255.7. The top
+balances its clock to A0's figure, so b0/post_cts.tcl measures the mean register
+arrival after the tree with the flow's placement parasitics and puts buffers ahead
+of the root until it lacks no more than half a buffer's delay of A0's, measured the
+same way on A0's tree (291.8 ps). One BUFx4 was placed. The arrival check (``make
+b0-check-arrival``) holds the mean clk_core arrival of B0's sign-off clocks within
+10 ps of A0's at SS, TT and FF.
+
+Verification of B0
+------------------
+
+B0's bench is release 1.3's with b0/tb_cases.patch and b0/tb_id.patch, and
+runs/b0_bench.rst records the cases, the proofs, their runs, the bench's time,
+coverage and mutants. ``make b0-bench-queue-overflow`` runs the bench on a copy whose
+staging write queue overflows (tests/cases/b0_queue_overflow.patch) and succeeds only
+if the bench fails there with the assertion's message.
+
+Sign-off is ``signoff run signoff/mipgen_l8_b0.toml`` with the release bars, then
+``make b0-checks`` (the eight-lane level's project checks, the floorplan check, and
+the spare, tie and arrival checks) and ``make b0-checks-selftest``.
