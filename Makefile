@@ -17,6 +17,7 @@ include tools/synth.mk
 include tools/grade1250.mk
 include tools/l8.mk
 include tools/b0.mk
+include b0/verify.mk
 include tools/equiv.mk
 include tools/flow.mk
 include tools/eco.mk
