@@ -9,7 +9,7 @@ B0_SDC      := constraints/mipgen_func.sdc
 B0_FLOW_SDC := constraints/mipgen_flow.sdc
 B0_CONFIG   := b0/config.mk
 # release 1.3's patches in their order, then the level's own
-B0_PATCHES  := $(L8_PATCHES) b0/rtl.patch $(wildcard b0/tb.patch)
+B0_PATCHES  := $(L8_PATCHES) b0/rtl.patch b0/tb_cases.patch b0/tb_id.patch
 
 B0_SYNTH_DIR := $(B0_DIR)/synth
 B0_RTL := $(call design_files,$(B0_DESIGN))
