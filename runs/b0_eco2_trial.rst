@@ -16,10 +16,10 @@ folder, and ``make b0-eco2-paths`` times the changed paths. ``make
 b0-eco2-selftest`` shows each of the trial's own checks failing on a faulty copy.
 The edit, scratch route and splice took 22 s at 4 threads.
 
-The figures below are from B0's final DEF of 03:43 (SHA-256 9a92d9bf), the
-third layout that B0's flow wrote during the work. The scripts reran on each new
-one from make, and on a fourth, written at 04:09, in a side folder only (see the
-last section).
+The figures below are from B0's final DEF as released in 1.4 (SHA-256 319e8202,
+runs/release_1_4.sha256), run b0-eco2-final. B0's flow wrote four layouts during
+the work, and the trial reran from make on each. The two faults below were found
+on the earlier ones.
 
 Realisation
 -----------
@@ -62,7 +62,7 @@ cell centre (``eco2_spares.txt``).
      - NAND2x1
      - 138.456, 74.250
      - ~h1'
-     - head_q[271] 6.02, hold4021 5.21
+     - head_q[271] 6.02, hold4054 5.21
    * - spare_3_6_nand2_x2
      - NAND2x2
      - 137.430, 74.520
@@ -74,7 +74,7 @@ cell centre (``eco2_spares.txt``).
      - revision bit 0
      - beside its TIELO
 
-The functional load of h1 is hold4021.A, a hold buffer in front of the logic,
+The functional load of h1 is hold4054.A, a hold buffer in front of the logic,
 and that of h0 is _079364_.A, an inverter. The TIELO of revision bit 0 and the
 old drivers stay in place with their outputs open. The layout keeps B0's cells,
 fill included, in B0's places.
@@ -83,7 +83,7 @@ Nets
 ----
 
 Eight nets changed, and all eight were routed anew on M2 to M4, with pin access
-on M1. The router left 0 violations, with 39 um of wire and 83 vias.
+on M1. The router left 0 violations, with 84 vias.
 
 .. list-table::
    :header-rows: 1
@@ -91,13 +91,13 @@ on M1. The router left 0 violations, with 39 um of wire and 83 vias.
    * - net
      - change
    * - _002836_ (QN of head_q[272])
-     - loses hold4021.A, gains the two spare inputs
+     - loses hold4054.A, gains the two spare inputs
    * - _002835_ (QN of head_q[271])
      - loses _079364_.A, gains the two spare inputs
    * - eco2_head_format_1, eco2_head_format_0
      - new, inverter outputs to the NAND2 inputs
    * - eco2_admit_bit_1_n, eco2_admit_bit_0_n
-     - new, NAND2 outputs to hold4021.A and _079364_.A
+     - new, NAND2 outputs to hold4054.A and _079364_.A
    * - spare_3_6_lo
      - the cluster's tie net, loses the six spare inputs
    * - _025701_ (revision bit 0)
@@ -113,7 +113,7 @@ uses a layer above M4.
 Two faults found on the way
 ---------------------------
 
-On B0's layout of 02:52, the first full run failed the frozen check::
+On B0's first layout, the first full run failed the frozen check::
 
    FAIL  frozen       12 of 16 items passed
            fail layer/V4: 1 changes: _002835_ (VIA45 gone from 130.956 79.788)
@@ -131,7 +131,7 @@ none of the eight nets reaches above M4, so this path was not used. The
 self-test exercises it by running the trial with M3 as the top layer, which
 extends two nets, and the result passes the rule check as B0 does.
 
-On B0's layout of 03:06, the QN net of head_q[271] fed the scan chain through two
+On B0's second layout, the QN net of head_q[271] fed the scan chain through two
 hold buffers, and the edit moved the first of them with the functional loads.
 Equivalence cannot see this, since it holds scan_en at 0. A load now counts as
 scan when it is an SI pin, or a buffer whose fanout is all scan. The trial also
@@ -141,12 +141,12 @@ Sign-off
 --------
 
 ``signoff run b0/eco2/mipgen_l8_b0_eco2.toml --only equiv,frozen -j 4 --out
-build/b0/eco2/signoff-frozen`` (``make b0-eco2-frozen``, 2 min 19 s)::
+build/b0/eco2/signoff-frozen`` (``make b0-eco2-frozen``, 2 min 58 s)::
 
-   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  equiv        6 of 6 items passed, 114 s
            note: compared only with scan_en = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 more
-   PASS  frozen       16 of 16 items passed, 135 s
+   PASS  frozen       16 of 16 items passed, 172 s
    SIGNOFF PARTIAL mipgen_l8_b0_eco2 (not signed off): 2 passed
 
 Equivalence proved 15,666 of 15,666 registers, 352 of 352 outputs and 980 of 980
@@ -187,11 +187,10 @@ the cells_added and cells_removed goals would fail.
 Timing
 ------
 
-Setup and hold come from ``signoff run ... --only parasitics,slack -j 4``,
-with parasitics extracted by sign-off from each DEF. The trial's run
-(``make b0-eco2-slack``, build/b0/eco2/signoff-slack) took 7 min 2 s and B0's
-(``make b0-eco2-b0-slack``, build/b0/eco2/signoff-b0-slack) 6 min 57 s. Both
-passed. Worst slack in ps, functional mode:
+Setup and hold come from sign-off, with parasitics extracted from each DEF: the
+trial's ``signoff run ... --only parasitics,slack -j 4`` (``make b0-eco2-slack``,
+build/b0/eco2/signoff-slack, 7 min 25 s) and B0's own run b0-signoff-layout-3 on
+the same base. Both passed. Worst slack in ps, functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -200,17 +199,17 @@ passed. Worst slack in ps, functional mode:
      - B0
      - trial
    * - setup SS
-     - +34.0
-     - +34.0
+     - +24.6
+     - +24.6
    * - hold SS
-     - +26.8
-     - +26.8
+     - +12.7
+     - +12.7
    * - setup FF
-     - +213.1
-     - +213.1
+     - +203.5
+     - +203.5
    * - hold FF
-     - +8.5
-     - +8.5
+     - +1.5
+     - +1.5
 
 The worst paths lie elsewhere and are the same in both. ``make b0-eco2-paths``
 reads each run's SPEF into sta with the flow's SS and FF libraries and
@@ -225,30 +224,30 @@ read the head_format bits (build/b0/eco2/flow/paths_*.txt):
      - trial SS
      - B0 FF
      - trial FF
-   * - hold4021.A (h1), setup
-     - +412.5
-     - +364.8
-     - +623.8
-     - +596.3
-   * - hold4021.A (h1), hold
-     - +53.8
-     - +91.2
-     - +15.3
-     - +34.2
+   * - hold4054.A (h1), setup
+     - +412.8
+     - +351.6
+     - +624.1
+     - +590.0
+   * - hold4054.A (h1), hold
+     - +53.3
+     - +94.3
+     - +15.0
+     - +36.5
    * - _079364_.A (h0), setup
      - +460.0
-     - +417.7
+     - +407.8
      - +644.9
-     - +620.3
+     - +615.3
    * - _079364_.A (h0), hold
-     - +95.1
-     - +113.6
-     - +34.5
-     - +43.7
+     - +95.0
+     - +115.3
+     - +34.4
+     - +45.3
 
-The inverter and NAND2 cost these paths 42 to 48 ps of setup at SS and 25 to
-28 ps at FF, and add 9 to 37 ps of hold margin. The worst of them (head_q[272] to
-beat_q[10]) keeps 365 ps at SS.
+The inverter and NAND2 cost these paths 52 to 61 ps of setup at SS and 30 to
+34 ps at FF, and add 11 to 41 ps of hold margin. The worst of them (head_q[272] to
+beat_q[10]) keeps 352 ps at SS.
 
 No timing repair was needed.
 
@@ -258,7 +257,7 @@ Other checks
 The rule check (``drt::check_drc`` in openroad) covers the box around the changed
 nets, 130.0 to 147.0 um by 11.1 to 85.3 um, on B0's DEF and on the patched one::
 
-   rule check in the changed box: 42 violations in B0, 42 after the ECO, 0 new, 0 gone
+   rule check in the changed box: 40 violations in B0, 40 after the ECO, 0 new, 0 gone
 
 The scan chains of the patched netlist have B0's lengths and polarities::
 
@@ -285,18 +284,10 @@ Not checked or open
 - Only equiv, frozen, parasitics and slack were run in sign-off. Routing,
   antenna, DRC, LVS, gatesim, rtl, structure, electrical and the rest were not.
   The rule check above covers only the changed box.
-- openroad's rule check finds 42 markers in that box on B0 itself (28
-  Lef58EolKeepOut, 7 Metal Spacing, 4 Corner Spacing, 3 Lef58SpacingEndOfLine).
-  B0's router reported 0 violations on its layout of 04:09, and its log of the
-  03:43 one was overwritten. The markers were not looked into.
+- openroad's rule check finds 40 markers in that box on B0 itself, mostly
+  Lef58EolKeepOut, where B0's router reported 0 violations and sign-off's DRC
+  passed. The markers were not looked into.
 - Shift mode is not proved. The scan check compares chain lengths and
   polarities, not the order of the flops.
 - Extension of nets that reach above M4 was tested only in the M3 self-test and
   by the rule check, not by sign-off's frozen check.
-- B0's final DEF changed again at 04:09 (SHA-256 319e8202), after the sign-off
-  runs. ``make b0-eco2-drc b0-eco2-chains`` with the work folder set to
-  build/b0/eco2/latest/flow ran on it in 74 s. It picked the same spares,
-  changed the same eight nets, and found 40 rule-check markers in the box on
-  both B0 and the patch, with the chains as B0's. Sign-off and the timing were
-  not run on it. ``make b0-eco2`` and the sign-off targets redo the trial on
-  whichever DEF B0 holds.
