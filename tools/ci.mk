@@ -112,3 +112,9 @@ ci-b0-selftest: $(B0_PLACED_DEF)
 		CHECK_NETLIST=$(B0_PLACED_V) CHECK_SYNTH=$(B0_SYNTH_DIR)/mipgen.v CHECK_SPEF= \
 		CHECK_TB=$(B0_SRC)/tb CHECK_MODEL=$(B0_SRC)/model CHECK_DIE_AREA_MAX=$(B0_DIE_AREA_MAX) \
 		CHECK_SPARE_PREFIX=$(B0_SPARE_PREFIX) SELFTEST_DIR=$(B0_SELFTEST_DIR)
+
+# B0's spares and metal-revision ties as placed, before the tree
+.PHONY: ci-b0-spares
+ci-b0-spares: $(B0_PLACED_DEF)
+	$(MAKE) --no-print-directory b0-check-spares B0_CHECK_DEF=$(B0_PLACED_DEF)
+	$(MAKE) --no-print-directory b0-check-metal-revision B0_CHECK_DEF=$(B0_PLACED_DEF) B0_CHECK_NETLIST=$(B0_PLACED_V)
