@@ -8,3 +8,8 @@ b0-spare-image: b0-finish
 
 b0-spare-list: b0-finish
 	@$(MAKE) --no-print-directory $(B0_VIEWS_DIR)/mipgen_spares.txt
+
+# leakage of the spares at TT, beside the block's from sign-off's power check
+.PHONY: b0-spare-leakage
+b0-spare-leakage:
+	SPARE_NETLIST=$(B0_FLOW_RESULTS)/6_final.v sta -no_init -exit scripts/spare_leakage.tcl
