@@ -460,3 +460,47 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 
      - 
      - build_time.rst
+   * - b0-layout-1
+     - B0 (commit a3006c6)
+     - route, 56 spare clusters on the grid and beside units; sign-off slack and clocks
+     - +43.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 79,830
+     - 
+     - b0_closure.rst
+   * - b0-layout-2
+     - B0 (commit c9a910e)
+     - route, 17 clusters more for reach (run b0-signoff-layout-2); mean clk_core arrival 233.9 ps at SS, 21.8 ps short of A0's
+     - +34.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 80,267
+     - 12,006
+     - b0_closure.rst
+   * - b0-layout-3
+     - B0 (commit 9945211)
+     - route, one buffer ahead of the clk_core root (run b0-signoff-layout-3); arrival 257.9 ps, released as 1.4
+     - +24.6
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 80,217
+     - 12,008
+     - b0_closure.rst
+   * - b0-eco2-final
+     - B0 with ECO 2's patch (trial)
+     - metal-only change on B0's released DEF, equiv and frozen passed, 8 nets rerouted
+     - +24.6
+     - 0
+     - +1.5
+     - 
+     - 
+     - 80,217
+     - 
+     - b0_eco2_trial.rst
