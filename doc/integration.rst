@@ -541,3 +541,45 @@ opposite tie), and ``make b0-views-check`` checks it at SS, TT and FF.
    * - spares
      - 73 clusters of 15 cells, 1,095 cells, leakage only; listed in
        ``mipgen_spares.txt``. A metal-only change uses them and changes no base layer
+   * - power
+     - 80.36 mW on +test=workload at TT (A0: 80.74 mW), 1.14 mW of it leakage, of
+       which the spares draw 1.1 uW; static drop VDD 0.55%, VSS 0.72% with ideal
+       supplies
+   * - scan
+     - as A0: 15,662 scan flops, chains 0 to 15 on clk_core (twelve of 964 flops and
+       four of 965), chain 16 of 234 on pclk. The 73 spare flops are on no chain.
+   * - RTL for simulation
+     - the patched copy that ``make b0-views`` writes beside the views, with
+       rtl/mipgen_tie.v, whose two tie cells the simulation takes from the kit's
+       cell models
+
+.. list-table:: Mean clk_core and pclk arrival of B0 against A0, ps (sign-off clocks of run b0-signoff-layout-3)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - B0 clk_core
+     - A0 clk_core
+     - B0 pclk
+     - A0 pclk
+   * - SS
+     - 257.9
+     - 255.7
+     - 110.0
+     - 94.3
+   * - TT
+     - 192.9
+     - 190.9
+     - 79.9
+     - 68.7
+   * - FF
+     - 156.4
+     - 154.4
+     - 62.9
+     - 54.2
+
+B0's clk_core tree ends in one buffer ahead of its root, placed by the layout to bring
+the mean arrival to A0's. The pclk tree is deeper than A0's by one level (24 buffers
+against 15), so pclk arrives 9 to 16 ps later; the APB budgets of 2.5 ns leave that
+unseen at the top. The clk_core port registers lie within 21.3 ps of the mean arrival by
+``make b0-checks`` (limit 30 ps), against A0's 11.3 ps, because B0's tree has more skew.
