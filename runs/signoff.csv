@@ -66,3 +66,22 @@ mipgen_l8,tile_cycles,128
 mipgen_l8,tile_cycles_x_lanes,1024
 mipgen_l8,timed_endpoints,65366
 mipgen_l8,wire_length_um,479647
+mipgen_l8_b0,bench_lanes,8
+mipgen_l8_b0,bench_tile_cycles,128
+mipgen_l8_b0,bench_tile_latency,78
+mipgen_l8_b0,cell_area_um2,12007.6
+mipgen_l8_b0,core_area_um2,33949
+mipgen_l8_b0,die_area_um2,34772.3
+mipgen_l8_b0,excepted_endpoints,1632
+mipgen_l8_b0,exceptions,20
+mipgen_l8_b0,hold_slack_ns,0.00154
+mipgen_l8_b0,lanes,8
+mipgen_l8_b0,max_delays_ns,15.889
+mipgen_l8_b0,period_ns,0.889
+mipgen_l8_b0,power_mw,80.365
+mipgen_l8_b0,setup_slack_ns,0.024598
+mipgen_l8_b0,synth_cells,69524
+mipgen_l8_b0,tile_cycles,128
+mipgen_l8_b0,tile_cycles_x_lanes,1024
+mipgen_l8_b0,timed_endpoints,65372
+mipgen_l8_b0,wire_length_um,490562
