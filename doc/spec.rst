@@ -1346,6 +1346,28 @@ coverage and mutants. ``make b0-bench-queue-overflow`` runs the bench on a copy 
 staging write queue overflows (tests/cases/b0_queue_overflow.patch) and succeeds only
 if the bench fails there with the assertion's message.
 
+The bench never reaches two tiles pending in crosstile at once or three staging writes
+in one cycle, and ``make b0-proofs`` proves on the RTL that neither can happen, that
+the two mutants in that logic change no output, and that the overflow assertion never
+fires. Each proof is seen to fail on a bad input of its own (``make b0-proofs-bad``).
+
 Sign-off is ``signoff run signoff/mipgen_l8_b0.toml`` with the release bars, then
 ``make b0-checks`` (the eight-lane level's project checks, the floorplan check, and
 the spare, tie and arrival checks) and ``make b0-checks-selftest``.
+
+Metal-only changes
+------------------
+
+A change on B0 in metal only (stepping B1 and later) keeps every cell, fill included,
+in its place. Its RTL, model and testbench changes are patches applied to a copy, and
+the patched RTL is synthesized as the reference for equivalence, with a keep attribute
+on any register that the change leaves constant but the layout still holds. A script on
+a copy of B0's routed database rewires spare gates from the clusters nearest the logic
+that changes, leaves the old drivers in place with their outputs open, and moves a
+metal-revision bit's net to its opposite tie. The changed nets are routed in a scratch
+session from B0's DEF in which every other net is held as special wiring, on M1 to M4,
+and ``scripts/def_splice.py`` splices that wiring into B0's DEF, so that the clock
+trunks and every other net keep their wires. The frozen table of such a level holds
+ports, pins, pin order, outline, clock tree, base layers and the metal above the
+change. ECO 2 was made this way on a copy of B0 as a trial (``make b0-eco2``,
+``runs/b0_eco2_trial.rst``) and is not released.
