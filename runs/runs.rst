@@ -504,3 +504,25 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 80,217
      - 
      - b0_eco2_trial.rst
+   * - ci-steps-5
+     - release 1.4 (commit d1b3618)
+     - CI's 33 steps with B0 as the level under work, 33 passed in 9 min 6 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - build_time.rst
+   * - release-1.4
+     - commit 2481266
+     - make release, 45 steps passed in 1 h 35 min 33 s, SIGNOFF PASS on five levels
+     - +24.6 (B0)
+     - 0
+     - +1.5 (B0)
+     - 0
+     - 0
+     - 80,217 (B0)
+     - 12,008
+     - release_1_4.rst
