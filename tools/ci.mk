@@ -118,3 +118,25 @@ ci-b0-selftest: $(B0_PLACED_DEF)
 ci-b0-spares: $(B0_PLACED_DEF)
 	$(MAKE) --no-print-directory b0-check-spares B0_CHECK_DEF=$(B0_PLACED_DEF)
 	$(MAKE) --no-print-directory b0-check-metal-revision B0_CHECK_DEF=$(B0_PLACED_DEF) B0_CHECK_NETLIST=$(B0_PLACED_V)
+
+# Stepping B1, the level under work: its bench, coverage and mutants on its
+# patched sources, and the metal-only stages on B0's routed layout with the
+# checks that read them. B0's sources are locked now, and make signoff runs its
+# bench, coverage and mutants in full.
+.PHONY: ci-b0-design ci-b1-function ci-b1-early ci-b1-equiv ci-b1-spares
+ci-b0-design: b0-src
+	signoff run signoff/mipgen_l8_b0.toml --only lock,design -j $(CI_JOBS) --out $(CI_DIR)/b0-design
+
+ci-b1-function: b1-src
+	signoff run signoff/mipgen_l8_b1.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/b1-function
+
+ci-b1-early: b1-finish
+	signoff run signoff/mipgen_l8_b1.toml --early $(B1_FLOW_RESULTS)/6_final.def -j $(CI_JOBS) --out $(CI_DIR)/b1-early
+
+ci-b1-equiv: b1-finish
+	$(MAKE) --no-print-directory b1-equiv B1_EQ_LAYOUT=6_final
+
+# the spares that the change used and the revision ties, on its final layout
+ci-b1-spares: b1-finish
+	$(MAKE) --no-print-directory b1-check-spares-used
+	$(MAKE) --no-print-directory b1-check-metal-revision
