@@ -17,7 +17,11 @@ include tools/synth.mk
 include tools/grade1250.mk
 include tools/l8.mk
 include tools/b0.mk
+include tools/b1.mk
+include tools/b1_eco.mk
 include b0/verify.mk
+include b1/verify.mk
+include b1/markers.mk
 include tools/equiv.mk
 include tools/flow.mk
 include tools/eco.mk
@@ -27,7 +31,9 @@ include tools/b0_eco2.mk
 include tools/ci.mk
 include tools/checks.mk
 include b0/checks.mk
+include b1/checks.mk
 include tools/b0_checks.mk
+include tools/b1_checks.mk
 include release_checks.mk
 
 .PHONY: help tables check-tables bench signoff release checks checks-selftest ci clean images \
@@ -59,8 +65,8 @@ help:
 	@echo "make check-release-1.1  the rebuilt ECO netlists and DEF against the release 1.1 checksums"
 	@echo "make check-release-1.2  the rebuilt mipgen_1250 netlists and DEF against the release 1.2 checksums"
 	@echo "make check-release-1.3  the rebuilt mipgen_l8 netlists and DEF against the release 1.3 checksums"
-	@echo "make signoff       the five levels through layout, sign-off and the project checks, and the rebuild checks"
-	@echo "make release       make signoff with the release bars, then the views of the five levels and the LEF checks"
+	@echo "make signoff       the six levels through layout, sign-off and the project checks, and the rebuild checks"
+	@echo "make release       make signoff with the release bars, then the views of the six levels and the LEF checks"
 	@echo "make checks        the project checks on the final layout (CHECK_LAYOUT=3_place: the placed one)"
 	@echo "make eco-checks    the project checks on the final ECO layout"
 	@echo "make checks-selftest  each project check on a faulty copy of its input, where it must fail"
@@ -100,11 +106,11 @@ run_steps = SIGNOFF_ARGS="$(2)" python3 scripts/run_steps.py scripts/$(1).steps 
 
 signoff:
 	@$(call run_steps,signoff,$(SIGNOFF_ARGS)) || { echo "signoff: FAILED"; exit 1; }
-	@echo "signoff: all five levels passed"
+	@echo "signoff: all six levels passed"
 
 release:
 	@$(call run_steps,release,--release) || { echo "release: FAILED"; exit 1; }
-	@echo "release: all five levels passed"
+	@echo "release: all six levels passed"
 
 # patched sources, redone when the content of the released sources, the
 # patches or the script changes

@@ -1,5 +1,5 @@
-.PHONY: check-release-1.0 check-release-1.1 check-release-1.2 check-release-1.3 check-release-1.4 check-lef check-lef-1250 \
-	check-lef-b0 release-checks-selftest
+.PHONY: check-release-1.0 check-release-1.1 check-release-1.2 check-release-1.3 check-release-1.4 check-release-1.5 \
+	check-lef check-lef-1250 check-lef-b0 check-lef-b1 b1-masks release-checks-selftest
 
 # release 1.0 as rebuilt here against the checksums of the release build
 RELEASE_SUMS  := runs/release_1_0.sha256
@@ -44,6 +44,15 @@ RELEASE_1_4_FAULTY := build/b0/flow/results/asap7/mipgen/base/6_final.def
 check-release-1.4:
 	scripts/check_release.sh $(RELEASE_1_4_SUMS) . $(RELEASE_1_4_FILES)
 
+# release 1.5, stepping B1, the metal-only change on B0's layout
+RELEASE_1_5_SUMS  := runs/release_1_5.sha256
+RELEASE_1_5_FILES := build/b1/synth/mipgen.v build/b1/flow/results/asap7/mipgen/base/6_final.v \
+	build/b1/flow/results/asap7/mipgen/base/6_final.def
+RELEASE_1_5_FAULTY := build/b1/flow/results/asap7/mipgen/base/6_final.def
+
+check-release-1.5:
+	scripts/check_release.sh $(RELEASE_1_5_SUMS) . $(RELEASE_1_5_FILES)
+
 # The ECO must keep the 1.0 abstract. The 1.0 LEF is rebuilt by make views and
 # first held to its release checksum, then compared pin by pin.
 RELEASE_LEF := build/views/mipgen.lef
@@ -68,6 +77,23 @@ B0_LEF ?= $(B0_VIEWS_DIR)/mipgen.lef
 
 check-lef-b0:
 	python3 scripts/compare_abstract.py $(L8_LEF) $(B0_LEF)
+
+# B1 keeps B0's abstract, statement by statement. Only the order of the pins
+# may differ: B1's database is read from its DEF, which lists the two supply
+# pins first.
+B1_LEF ?= $(B1_VIEWS_DIR)/mipgen.lef
+
+check-lef-b1:
+	python3 scripts/compare_lef.py $(B0_LEF) $(B1_LEF)
+
+# the masks that B1 cuts again, layer by layer against B0's GDS; a change on a
+# layer above M4 or its vias fails
+B1_MASKS_ALLOWED := M1,V1,M2,V2,M3,V3,M4
+B1_MASKS := $(B1_DIR)/masks.txt
+B1_KIT_LAYERS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+b1-masks: $(B0_FLOW_RESULTS)/6_final.gds $(B1_FLOW_RESULTS)/6_final.gds
+	python3 scripts/compare_gds_layers.py $^ --layers $(B1_KIT_LAYERS) --allow $(B1_MASKS_ALLOWED) --out $(B1_MASKS)
 
 # each check on a copy of its good input with one fault, where it must fail
 # with the message given
@@ -115,6 +141,18 @@ release-checks-selftest:
 	done
 	! scripts/check_release.sh $(RELEASE_1_4_SUMS) $(RELEASE_SELFTEST_DIR) $(RELEASE_1_4_FILES) > $(RELEASE_SELFTEST_DIR)/release_1_4.log 2>&1
 	grep -E '^check_release: FAIL $(RELEASE_1_4_FAULTY) differs from release 1\.4$$' $(RELEASE_SELFTEST_DIR)/release_1_4.log
+
+	mkdir -p $(RELEASE_SELFTEST_DIR)/build/b1/synth $(RELEASE_SELFTEST_DIR)/build/b1/flow/results/asap7/mipgen/base
+	python3 scripts/derive_faults.py m7_track $(RELEASE_1_5_FAULTY) $(RELEASE_SELFTEST_DIR)/$(RELEASE_1_5_FAULTY)
+	for file in $(filter-out $(RELEASE_1_5_FAULTY),$(RELEASE_1_5_FILES)); do \
+		ln -s $(CURDIR)/$$file $(RELEASE_SELFTEST_DIR)/$$file; \
+	done
+	! scripts/check_release.sh $(RELEASE_1_5_SUMS) $(RELEASE_SELFTEST_DIR) $(RELEASE_1_5_FILES) > $(RELEASE_SELFTEST_DIR)/release_1_5.log 2>&1
+	grep -E '^check_release: FAIL $(RELEASE_1_5_FAULTY) differs from release 1\.5$$' $(RELEASE_SELFTEST_DIR)/release_1_5.log
+	! python3 scripts/compare_gds_layers.py $(B0_FLOW_RESULTS)/6_final.gds $(B1_FLOW_RESULTS)/6_final.gds \
+		--layers $(B1_KIT_LAYERS) --allow M2,V2,M3 > $(RELEASE_SELFTEST_DIR)/masks.log 2>&1
+	grep -E '^FAIL changes outside M2,M3,V2: M1 V1 V3 M4$$' $(RELEASE_SELFTEST_DIR)/masks.log
+
 	python3 scripts/derive_faults.py lef_pin $(RELEASE_LEF) $(RELEASE_SELFTEST_DIR)/mipgen.lef
 	! python3 scripts/compare_lef.py $(RELEASE_LEF) $(RELEASE_SELFTEST_DIR)/mipgen.lef > $(RELEASE_SELFTEST_DIR)/lef.log 2>&1
 	grep -E '^compare_lef: FAIL pin .* moved' $(RELEASE_SELFTEST_DIR)/lef.log

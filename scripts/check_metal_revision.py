@@ -4,7 +4,9 @@
 # Each bit N of the metal revision is its own tie cell, whose net reaches
 # u_apb_regs.rdata_q[N] through logic and no other read-data bit, with an unused
 # tie of the opposite value beside it, so that a metal-only change can move the
-# bit's net from one to the other.
+# bit's net from one to the other. After such a change the bit's net is driven
+# by that opposite tie (metal_revision_N_opposite), and its own tie stays beside
+# it with its output open.
 import argparse
 import math
 import re
@@ -14,6 +16,7 @@ import layout_def
 import netlist
 
 BITS = 8
+OPPOSITE_NAME = re.compile(r"^metal_revision_(\d+)_opposite$")
 TIE_NAME = re.compile(r"^u_apb_regs\.g_metal_revision\[(\d+)\]\.u_bit\.g_(low|high)\.u_tie$")
 READ_FLOP = re.compile(r"^u_apb_regs\.rdata_q\[(\d+)\](\$\w+)?$")
 TIE_MASTER = re.compile(r"^TIE(HI|LO)x\w+$")
@@ -125,6 +128,11 @@ def main():
         match = TIE_NAME.match(name)
         if match:
             ties.setdefault(int(match.group(1)), []).append(cell)
+    opposites = {}
+    for name, cell in design.cells.items():
+        match = OPPOSITE_NAME.match(name)
+        if match:
+            opposites[int(match.group(1))] = cell
     flops = {}
     for name, cell in design.cells.items():
         match = READ_FLOP.match(name)
@@ -133,6 +141,7 @@ def main():
 
     # read path of each bit in the netlist
     values = {}
+    moved = {}
     for bit in range(BITS):
         found = ties.get(bit, [])
         if len(found) != 1:
@@ -145,12 +154,23 @@ def main():
         if value is None or (branch == "high") != (value == 1):
             report.expect(False, "bit %d: %s is a %s" % (bit, tie.name, tie.master))
             continue
-        values[bit] = value
         pin = output_pin(value)
         net = design.net(tie.pins[pin][0]) if pin in tie.pins else None
+        opposite = opposites.get(bit)
+        if net is None and opposite is not None and value_of(opposite.master) == 1 - value:
+            # moved to the opposite tie by a metal-only change
+            pin = output_pin(1 - value)
+            net = design.net(opposite.pins[pin][0]) if pin in opposite.pins else None
+            if net is not None:
+                print("info bit %d: %s drives no net, its opposite %s (%s) drives the bit" % (
+                    bit, tie.name, opposite.name, opposite.master))
+                moved[bit] = opposite.name
+                tie = opposite
+                value = 1 - value
         if net is None:
             report.expect(False, "bit %d: %s drives no net" % (bit, tie.name))
             continue
+        values[bit] = value
         drivers = design.drivers.get(net, [])
         constant = [constant for constant in ("1'b0", "1'b1") if design.net(constant) == net]
         port = net in design.ports or net.split("[")[0] in design.ports
@@ -162,7 +182,8 @@ def main():
         revision_ties = sorted(name for name in cone_ties if TIE_NAME.match(name))
         alone = len(drivers) == 1 and not constant and not port
         reaches = flop is not None and (flop.name, "D") in reached and read_bits == [bit]
-        own = revision_ties == [tie.name]
+        own = revision_ties == [tie.name] or (bit in moved and not revision_ties and
+                                               tie.name in cone_ties and len(cone_ties) == 1)
         report.expect(alone and reaches and own,
                       "bit %d: %s (%s) drives net %s%s, which reaches the D input of rdata_q of bit%s %s; "
                       "metal-revision ties behind u_apb_regs.rdata_q[%d]: %s" % (
@@ -171,8 +192,8 @@ def main():
                               len(drivers), ", tied to %s" % constant[0] if constant else "",
                               ", a port" if port else ""),
                           "" if len(read_bits) == 1 else "s", " ".join(map(str, read_bits)) or "none",
-                          bit, " ".join(revision_ties) or "none"))
-        if cone_constants or len(cone_ties) > len(revision_ties):
+                          bit, " ".join(revision_ties or sorted(cone_ties)) or "none"))
+        if cone_constants or len(cone_ties) > len(revision_ties) + (1 if bit in moved else 0):
             print("info bit %d: also behind u_apb_regs.rdata_q[%d]: %s" % (
                 bit, bit, " ".join(sorted(cone_constants | (cone_ties - set(revision_ties))))))
 
@@ -184,7 +205,7 @@ def main():
     open_ties = []
     for name, item in layout.components.items():
         value = value_of(item.master)
-        if value is None or item.x is None or TIE_NAME.match(name):
+        if value is None or item.x is None or TIE_NAME.match(name) or name in moved.values():
             continue
         net = layout.nets.get(layout.net_of.get((name, output_pin(value))))
         if net is None or all(pair == (name, output_pin(value)) for pair in net.pins):
@@ -196,6 +217,9 @@ def main():
         if bit not in values:
             continue
         tie = ties[bit][0].name
+        if bit in moved:
+            # the bit's own tie is now the unused one beside it
+            tie = moved[bit]
         if tie not in layout.components or layout.components[tie].x is None:
             report.expect(False, "bit %d: %s not placed in the layout" % (bit, tie))
             continue
@@ -208,12 +232,21 @@ def main():
             pairs.append((gap, bit, name))
     chosen = {}
     taken = set()
+    for bit, name in moved.items():
+        own = ties[bit][0].name
+        if own in layout.components and layout.components[own].x is not None:
+            a1, b1, a2, b2 = layout.box(own)
+            x1, y1, x2, y2 = boxes[bit]
+            gap = math.hypot(max(0, a1 - x2, x1 - a2), max(0, b1 - y2, y1 - b2)) / units
+            net = layout.nets.get(layout.net_of.get((own, output_pin(1 - values[bit]))))
+            if net is None or all(pair[0] == own for pair in net.pins):
+                pairs.append((gap, bit, own))
     for gap, bit, name in sorted(pairs):
         if bit not in chosen and name not in taken:
             chosen[bit] = (gap, name)
             taken.add(name)
     for bit in sorted(boxes):
-        tie = ties[bit][0].name
+        tie = moved.get(bit, ties[bit][0].name)
         if bit not in chosen:
             report.expect(False, "bit %d: no unused %s left in the layout for %s" % (
                 bit, "TIEHI" if values[bit] == 0 else "TIELO", tie))

@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 # Spare cells of a layout: usage check_spares.py LAYOUT.def --prefix spare_
-#   --pitch UM --clusters N [--share-min 0.9]
+#   --pitch UM --clusters N [--share-min 0.9] [--used LIST]
 # A spare is a component whose name starts with the prefix. A cluster is the
 # spares on the nets of a TIELO and a TIEHI whose names differ only in the last
 # word (spare_3_5_tielo, spare_3_5_tiehi). The reach of a spare type is the farthest point of the
 # standard-cell area (the core less the macros and their 2 um halos), sampled
 # every 0.5 um, from the centre of the nearest spare of that type.
+# After a metal-only change, LIST names the spares that it used (the first word
+# of each line, # for comments). Those must be connected into the logic, every
+# other spare is held to the rules of an unused one, and the reach counts the
+# unused spares only.
 import argparse
 import collections
 import math
@@ -116,12 +120,14 @@ def main():
     parser.add_argument("--pitch", type=float, required=True)
     parser.add_argument("--clusters", type=int, required=True)
     parser.add_argument("--share-min", type=float, default=0.9)
+    parser.add_argument("--used", default="")
     try:
         options = parser.parse_args()
         if not options.prefix or options.pitch <= 0 or options.clusters <= 0:
             raise SystemExit(2)
     except SystemExit:
-        raise SystemExit("FAIL usage: check_spares.py LAYOUT.def --prefix spare_ --pitch UM --clusters N [--share-min 0.9]")
+        raise SystemExit("FAIL usage: check_spares.py LAYOUT.def --prefix spare_ --pitch UM --clusters N [--share-min 0.9] "
+                         "[--used LIST]")
 
     layout = layout_def.Layout(options.layout)
     layout.with_lef(layout_def.kit_lef(1000))
@@ -132,6 +138,18 @@ def main():
     core = layout.core()
 
     spares = {name: item for name, item in layout.components.items() if name.startswith(options.prefix)}
+    used = set()
+    if options.used:
+        try:
+            with open(options.used) as handle:
+                for line in handle:
+                    words = line.split("#")[0].split()
+                    if words and words[0].startswith(options.prefix):
+                        used.add(words[0])
+        except OSError as error:
+            raise SystemExit("FAIL list of used spares %s cannot be read: %s" % (options.used, error))
+        if not used:
+            raise SystemExit("FAIL %s names no spare" % options.used)
     logic = [item for item in layout.components.values()
              if not PHYSICAL.match(item.master) and not item.master.startswith("fakeram")]
     if not spares:
@@ -181,6 +199,8 @@ def main():
     chained = []
     shared_ties = []
     for name, item in sorted(spares.items()):
+        if name in used:
+            continue
         for pin, direction in sorted(directions[item.master].items()):
             net_name = layout.net_of.get((name, pin))
             net = layout.nets.get(net_name)
@@ -212,6 +232,24 @@ def main():
                 if pin == "SI" and kind_of(item.master) == "scan flop" and "OUTPUT" in fed:
                     chained.append(name)
 
+    # used spares: every pin on a net of the logic
+    if options.used:
+        missing = sorted(used - set(spares))
+        report.expect(not missing, "%d used spares in the layout, %d not%s" % (
+            len(used) - len(missing), len(missing), some(missing)))
+        loose_pins = []
+        for name in sorted(used & set(spares)):
+            for pin, direction in sorted(directions[spares[name].master].items()):
+                if direction not in ("INPUT", "OUTPUT"):
+                    continue
+                net = layout.nets.get(layout.net_of.get((name, pin)))
+                others = [(inst, other) for inst, other in net.pins if inst != name] if net else []
+                tied = any(inst in spares and TIE.match(spares[inst].master) for inst, _ in others)
+                if not others or tied:
+                    loose_pins.append("%s/%s" % (name, pin))
+        report.expect(not loose_pins, "every pin of the %d used spares on a net of the logic, %d not%s" % (
+            len(used), len(loose_pins), some(loose_pins)))
+
     report.expect(not untied, "every spare input tied to a spare TIEHI or TIELO, %d not%s" % (
         len(untied), some(untied)))
     report.expect(not driven, "every spare output open, %d not%s" % (len(driven), some(driven)))
@@ -242,6 +280,15 @@ def main():
                 cluster_parent[find(name)] = find(pair[tag])
             else:
                 pair[tag] = name
+    # a used spare left its cluster's tie nets and joins the cluster by name
+    for name in used & set(spares):
+        match = re.match(r"^(.+)_(inv|buf|nand2|nor2)_x\d+$|^(.+)_(aoi22|oai22|xor2|ao22|sdfh)$", name)
+        tag = match and (match.group(1) or match.group(3))
+        tie = "%s_tielo" % tag if tag else None
+        if tie not in spares:
+            report.expect(False, "used spare %s belongs to a cluster with a tie %s" % (name, tie))
+            continue
+        cluster_parent[find(name)] = find(tie)
     clusters = collections.defaultdict(list)
     for name in spares:
         clusters[find(name)].append(name)
@@ -303,13 +350,17 @@ def main():
     # reach of each type over the standard-cell area
     spares_of_master = collections.defaultdict(list)
     for name, item in spares.items():
-        if not TIE.match(item.master):
+        if not TIE.match(item.master) and name not in used:
             spares_of_master[item.master].append(name)
     # On a full grid of pitch P no point is farther than P / sqrt(2) from a cluster,
     # and a cluster missing in the open leaves a point P from the next. The limit
     # lies between: a quarter above the grid's own figure, for clusters moved off
     # their points by rows, taps and halos, and still below P.
     limit = options.pitch / math.sqrt(2) * 1.25
+    # With used spares, a type that a cluster lost is served by the next cluster,
+    # as from a grid point left out: the bound takes the same quarter over one pitch.
+    if used:
+        limit = options.pitch * 1.25
     holes, points = reach(layout, core, spares_of_master, keep_out, options.pitch)
     print("info reach sampled at %d points every %.1f um over the core less the macros and their halos" % (
         points, SAMPLE))
@@ -321,10 +372,15 @@ def main():
     distance, x, y = holes[worst][0]
     print("info farthest points from a %s at least %.0f um apart: %s" % (worst, options.pitch, ", ".join(
         "%.1f um at %.1f %.1f" % hole for hole in holes[worst])))
-    report.expect(distance <= limit,
-                  "every spare type within %.2f um of every point, farthest %.2f um (%s, at %.1f %.1f um); "
-                  "the limit is a quarter above %.2f um, the half diagonal of a %g um grid" % (
-                      limit, distance, worst, x, y, options.pitch / math.sqrt(2), options.pitch))
+    if used:
+        report.expect(distance <= limit,
+                      "every type of unused spare within %.2f um of every point, farthest %.2f um (%s, at %.1f %.1f um); "
+                      "the limit is a quarter above the %g um pitch" % (limit, distance, worst, x, y, options.pitch))
+    else:
+        report.expect(distance <= limit,
+                      "every spare type within %.2f um of every point, farthest %.2f um (%s, at %.1f %.1f um); "
+                      "the limit is a quarter above %.2f um, the half diagonal of a %g um grid" % (
+                          limit, distance, worst, x, y, options.pitch / math.sqrt(2), options.pitch))
 
     print("%s: %d of %d checks failed" % ("FAILED" if report.failures else "PASSED",
                                           report.failures, report.failures + report.checks))

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """List of the spare cells and the metal-revision ties of a final DEF.
 
-usage: spare_list.py FINAL.def OUT.txt
+usage: spare_list.py FINAL.def OUT.txt [--used LIST]
+
+With the record of a metal-only change (LIST, the cell first on each line), each
+row also says whether the cell is used or free.
 """
 import os
 import re
@@ -14,9 +17,24 @@ TIE = re.compile(r"^u_apb_regs\.g_metal_revision\\?\[(\d)\\?\]\.u_bit\.g_low\.u_
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("FAIL usage: spare_list.py FINAL.def OUT.txt")
-    def_path, out_path = sys.argv[1:]
+    arguments = sys.argv[1:]
+    used = None
+    if len(arguments) == 4 and arguments[2] == "--used":
+        used = {}
+        try:
+            with open(arguments[3]) as handle:
+                for line in handle:
+                    words = line.split("#")[0].split(None, 4)
+                    if words:
+                        used[words[0]] = line.split("{")[1].split("}")[0] if "{" in line else "used"
+        except OSError as error:
+            raise SystemExit("FAIL %s cannot be read: %s" % (arguments[3], error))
+        if not used:
+            raise SystemExit("FAIL %s names no cell" % arguments[3])
+        arguments = arguments[:2]
+    if len(arguments) != 2:
+        raise SystemExit("FAIL usage: spare_list.py FINAL.def OUT.txt [--used LIST]")
+    def_path, out_path = arguments
     if not os.path.isfile(def_path):
         raise SystemExit("FAIL %s is missing" % def_path)
 
@@ -78,10 +96,21 @@ def main():
                   % (design, os.path.basename(def_path)))
         out.write("# %d spare cells in %d clusters; x and y in um at the lower left corner, DEF orientation\n"
                   % (spares, clusters))
-        out.write("%-18s %-50s %-22s %9s %9s %6s %s\n"
-                  % ("group", "instance", "master", "x", "y", "orient", "status"))
+        if used is not None:
+            out.write("# %d cells used by the metal-only change, marked used with their role\n" % len(used))
+        out.write("%-18s %-50s %-22s %9s %9s %6s %s%s\n"
+                  % ("group", "instance", "master", "x", "y", "orient", "status", "" if used is None else " use"))
         for group, name, master, x, y, orient, status in rows:
-            out.write("%-18s %-50s %-22s %9.3f %9.3f %6s %s\n" % (group, name, master, x, y, orient, status))
+            use = ""
+            if used is not None:
+                key = name if name in used else name.replace("[", "\\[").replace("]", "\\]")
+                use = " used (%s)" % used[key] if key in used else " free"
+            out.write("%-18s %-50s %-22s %9.3f %9.3f %6s %s%s\n" % (group, name, master, x, y, orient, status, use))
+    if used is not None:
+        listed = {row[1] for row in rows} | {row[1].replace("[", "\\[").replace("]", "\\]") for row in rows}
+        missing = sorted(name for name in used if name not in listed)
+        if missing:
+            raise SystemExit("FAIL used cells not in %s: %s" % (def_path, " ".join(missing)))
     print("spare_list: %d spare cells in %d clusters and %d metal-revision cells, written %s"
           % (spares, clusters, len(rows) - spares, out_path))
 
