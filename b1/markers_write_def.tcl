@@ -1,0 +1,2 @@
+read_db $::env(MIPGEN_MARKERS_ODB)
+write_def $::env(MIPGEN_MARKERS_WRITE_DEF)
