@@ -23,7 +23,7 @@ $(B1_FLOW_WORK)/$(1).stamp: FORCE
 
 $(B1_FLOW_RESULTS)/$(1).def: $(B1_FLOW_RESULTS)/$(3).def $(B1_FLOW_WORK)/$(1).stamp
 	rm -f $$@
-	$(B1_FLOW_MAKE) run RUN_SCRIPT=$(abspath b1/$(2)) RUN_LOG_NAME_STEM=$(1) \
+	$$(B1_FLOW_MAKE) run RUN_SCRIPT=$(abspath b1/$(2)) RUN_LOG_NAME_STEM=$(1) \
 		> $(B1_FLOW_WORK)/$(1).log 2>&1
 	@grep -E '^\[(ERROR|WARNING FLW)|FLW-11' $(B1_FLOW_WORK)/$(1).log || true
 	@test -f $$@ || { tail -n 30 $(B1_FLOW_WORK)/$(1).log; exit 1; }
@@ -182,7 +182,7 @@ b1-eco-selftest: $(B1_FLOW_RESULTS)/eco2_2_scratch.def $(B1_FLOW_WORK)/drc_b0.rp
 define b1_paths
 $(B1_FLOW_WORK)/paths_$(1)_$(2).txt: $(3) build/signoff/$(4)/parasitics/$(2).spef b1/paths.tcl $(B1_FLOW_RESULTS)/eco2_1_edit.def
 	rm -f $$@
-	$(B1_OPENROAD) RUN_SCRIPT=$(abspath b1/paths.tcl) RUN_LOG_NAME_STEM=paths_$(1)_$(2) \
+	$$(B1_OPENROAD) RUN_SCRIPT=$(abspath b1/paths.tcl) RUN_LOG_NAME_STEM=paths_$(1)_$(2) \
 		MIPGEN_ECO2_CORNER=$(5) MIPGEN_ECO2_CHECK_DEF=$(abspath $(3)) \
 		MIPGEN_ECO2_SPEF=$(abspath build/signoff/$(4)/parasitics/$(2).spef) \
 		MIPGEN_ECO2_SDC=$(abspath $(B0_SDC)) MIPGEN_ECO2_PATHS=$$@ > $(B1_FLOW_WORK)/paths_$(1)_$(2).log 2>&1
