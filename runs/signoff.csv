@@ -85,3 +85,22 @@ mipgen_l8_b0,tile_cycles,128
 mipgen_l8_b0,tile_cycles_x_lanes,1024
 mipgen_l8_b0,timed_endpoints,65372
 mipgen_l8_b0,wire_length_um,490562
+mipgen_l8_b1,bench_lanes,8
+mipgen_l8_b1,bench_tile_cycles,128
+mipgen_l8_b1,bench_tile_latency,78
+mipgen_l8_b1,cell_area_um2,12007.6
+mipgen_l8_b1,core_area_um2,33949
+mipgen_l8_b1,die_area_um2,34772.3
+mipgen_l8_b1,excepted_endpoints,1632
+mipgen_l8_b1,exceptions,20
+mipgen_l8_b1,hold_slack_ns,0.00154
+mipgen_l8_b1,lanes,8
+mipgen_l8_b1,max_delays_ns,15.889
+mipgen_l8_b1,period_ns,0.889
+mipgen_l8_b1,power_mw,80.393
+mipgen_l8_b1,setup_slack_ns,0.024598
+mipgen_l8_b1,synth_cells,69496
+mipgen_l8_b1,tile_cycles,128
+mipgen_l8_b1,tile_cycles_x_lanes,1024
+mipgen_l8_b1,timed_endpoints,65372
+mipgen_l8_b1,wire_length_um,490583
