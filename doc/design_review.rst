@@ -528,3 +528,75 @@ released design's documents, RTL, ECO patches, testbench and scripts.
        of its domain and the flop to a chain of that domain in metal, listed under its
        frozen exceptions.
      - none until an ECO needs a flop
+
+Metal-only ECO 2
+================
+
+Stepping B1, ECO 2 in metal only on B0 (*RIME-MIPGEN specification*, section Stepping
+B1, metal-only ECO 2), had the same kind of review after the ECO 2 trial, on the plan
+of the metal-only change, the trial's record and B0's scripts and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - The plan named the swapped revision ties under the frozen table's exceptions.
+       The swap changes no kept item, and an exception whose name matches nothing
+       fails the frozen check. The exception would not reach the cells-added and
+       cells-removed figures either, which are counted from the netlists that the
+       check writes.
+     - serious
+     - No exception. The goals on cells added and cells removed are 1 each, with the
+       reason. The edit's record shows the two ties of bit 0 as the only cells that
+       gain a first connection or lose a last one, and the edit fails otherwise.
+     - B1's frozen check and goals in its recorded sign-off; the edit's record
+       (eco2_cells.txt)
+   * - T2
+     - A real violation found among B0's rule-check markers could not be fixed as
+       planned. M5 to M7 are held by the frozen table, the splice refuses an unlisted
+       net on M1 to M4, and nets rerouted is a single count.
+     - serious
+     - A violation on M1 to M4 is fixed through the same scratch route and splice,
+       with its nets named in the list and added to the nets-rerouted goal with the
+       reason. A real violation on V4 or above gets a named frozen exception, and its
+       layers join the masks cut again.
+     - the record of the marker investigation (``runs/b0_markers.rst``); B1's frozen
+       check
+   * - T3
+     - Mutant 18 holds bit 24 of the synchronized beat count at 0. It first changes
+       an output after 2^24 beats, about 130 s of simulation, so no proof that it
+       changes no output can exist, and no case for it fits the twelve runs of the
+       40 s bench.
+     - serious
+     - A directed case as a make target of its own, outside the signed-off bench,
+       seen to fail on the mutant and recorded.
+     - ``make b1-survivor-18``, and ``make b1-survivor-18-mutant``, in which the case
+       must fail on a copy with the mutant
+   * - T4
+     - The routing rule kept the wiring above M4 of a changed net, while the splice
+       refused any listed net with wiring above M4.
+     - minor
+     - Such a net keeps every shape from V4 up, and the splice checks only new
+       wiring.
+     - ``make b1-eco-selftest`` (the change made again with M3 as the top layer)
+   * - T5
+     - The record check needs a row for the new level written by a recorded run before
+       the release run. Release 1.4's first run failed on exactly this.
+     - minor
+     - A recorded sign-off run of B1 before release 1.5.
+     - that run's row in runs/signoff.csv
+   * - T6
+     - B0's spare check fails on B1, because four spares are connected and the reach
+       near their cluster grows.
+     - minor
+     - B1's spare check takes the list of used spares, holds the other spares to B0's
+       rules and bounds the reach of the unused spares. The hand-off spare list marks
+       the used spares, and the interface gives the ID value for B1.
+     - ``make b1-check-spares-used`` and its failing copy in ``make
+       b1-checks-selftest``; the spare list of B1's views

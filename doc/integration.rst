@@ -583,3 +583,103 @@ the mean arrival to A0's. The pclk tree is deeper than A0's by one level (24 buf
 against 15), so pclk arrives 9 to 16 ps later; the APB budgets of 2.5 ns leave that
 unseen at the top. The clk_core port registers lie within 21.3 ps of the mean arrival by
 ``make b0-checks`` (limit 30 ps), against A0's 11.3 ps, because B0's tree has more skew.
+
+
+Stepping B1, mipgen_l8_b1
+=========================
+
+mipgen_l8_b1, release 1.5, is stepping B1 of the eight-lane block: ECO 2 made in
+metal only on B0's routed layout of release 1.4 (*RIME-MIPGEN specification*, section
+Stepping B1, metal-only ECO 2). It drops in where B0 stood. The cells, fill, clock tree,
+base layers and the metal from V4 up are B0's, held by the frozen table against B0's
+final DEF, and only the signal wiring of eight nets on M1 to M4 differs. The top keeps
+B0's LEF and pins, and times B1 with B1's own views. ``make b1-views`` writes the
+hand-off set into ``build/b1/views`` by the rules of the Views section, and ``make
+b1-views-check`` checks it at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change for the top
+   * - outline, pins, power grid, LEF
+     - none. ``make check-lef-b1`` compares B1's abstract with B0's statement by
+       statement: 717 pins, 976 pin shapes and 1,241 obstruction shapes equal. Only
+       the order of the two supply pins differs in the file, because B1's database
+       is read from its DEF.
+   * - masks
+     - M1, V1, M2, V2, M3, V3 and M4 are cut again (``make b1-masks``). The base
+       layers and every layer from V4 up are B0's.
+   * - register map, software
+     - format code 3 is RGBX8 UNORM, processed as RGBA8 UNORM with its fourth byte
+       filtered as alpha, and ERROR.FORMAT is never set. ID at 0x014 reads
+       0x4D470101 (metal revision 0x01). See below.
+   * - Liberty, SDC, SPEF, netlist, GDS
+     - new, written from B1's layout by the same rules as B0's, both modes at SS, TT
+       and FF
+   * - clock tree
+     - B0's, held by the frozen table. The top keeps B0's balance.
+   * - spares
+     - four spares of cluster 3_6 and the opposite tie of metal-revision bit 0 are
+       used. ``mipgen_spares.txt`` marks each used cell with its role, and lists the
+       others as free.
+   * - scan
+     - as B0, chain by chain and flop by flop
+   * - RTL for simulation
+     - the patched copy that ``make b1-views`` writes beside the views. It differs
+       from B0's in tile_in's admission and format error, in keep attributes on the
+       format-error pulse registers, and in the metal revision.
+
+Software sees B1 through code 3. A code-3 tile on A0 or B0 is a format error, is
+consumed and writes nothing, and turns off its target's cross-tile levels until the
+next error-free tile (0,0). On B1 an error-free code-3 tile writes its pyramid as an
+RGBA8 UNORM tile would, and a code-3 tile that completes a cross-tile block encodes it
+as RGBA8 UNORM. A code-3 tile with a tlast or order error still reports that error and
+writes nothing. Software that must run on both steppings can tell them apart by ID
+(*RIME-MIPGEN interface*, section Registers).
+
+.. list-table:: Hand-off files of B1 in build/b1/views
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - View
+     - File
+     - Note
+   * - layout
+     - mipgen.gds
+     - B1's GDS, with the SRAM macros merged
+   * - abstract
+     - mipgen.lef
+     - B0's statements, with the two supply pins in another order
+   * - netlist
+     - mipgen.v
+     - from B1's database
+   * - parasitics
+     - mipgen_SS.spef, mipgen_TT.spef, mipgen_FF.spef
+     - extraction of B1's layout
+   * - timing, functional
+     - mipgen_func_SS.lib, mipgen_func_TT.lib, mipgen_func_FF.lib
+     - one corner loaded for each
+   * - timing, scan shift
+     - mipgen_shift_SS.lib, mipgen_shift_TT.lib, mipgen_shift_FF.lib
+     - one corner loaded for each
+   * - constraints
+     - mipgen_func.sdc, mipgen_shift.sdc
+     - B0's constraints as applied
+   * - running-sum report
+     - mipgen_running_sums.rpt
+     - the level-4 and level-5 loops at SS
+   * - M7 report
+     - mipgen_m7.rpt
+     - M7 shapes against the reserved tracks
+   * - RTL for simulation
+     - rtl/, mipgen_rtl.f
+     - the patched RTL and its file list
+   * - spare list
+     - mipgen_spares.txt
+     - every spare and opposite tie, the used ones marked with their role
+
+The set of files is B0's. B0's final DEF carries 40 markers of openroad's rule check in
+the box around the changed nets, and B1 carries the same 40 and no new one. Their cause
+is recorded in ``runs/b0_markers.rst``.

@@ -8,7 +8,8 @@ to the store unit on a 256-bit AXI4-Stream at its east edge. An APB3 register fi
 its own clock holds an enable, a last level and a GAMMA bit for each of the eight
 render targets. The block is built with L = 4 filter lanes, so it takes one tile beat in
 every second clk_core cycle. The level mipgen_l8 builds the same function with L = 8 and
-takes a beat in every cycle (see Lane count). Both streams follow AXI4-Stream and the
+takes a beat in every cycle (see Lane count). Its stepping mipgen_l8_b1 also takes format
+code 3 as RGBX8 UNORM (see Texel formats). Both streams follow AXI4-Stream and the
 register port follows APB3.
 
 
@@ -246,20 +247,28 @@ Texel formats
      - 29:20
      - 31:30
    * - 3
-     - reserved
-     -
-     -
-     -
-     -
+     - RGBX8 UNORM (mipgen_l8_b1); reserved on earlier levels
+     - 7:0
+     - 15:8
+     - 23:16
+     - 31:24 (X)
 
 Output texels use the layout of the format of the tile that produced them.
 
+Code 3 is RGBX8 UNORM from stepping B1 (mipgen_l8_b1) on. On every earlier level,
+stepping A0 (mipgen_l8) and stepping B0 (mipgen_l8_b0) included, code 3 is reserved
+and a tile that carries it is a format error (see Errors and tile order).
+
 A tile is processed in its effective format, which is its format code except for an
-RGBA8 sRGB tile admitted with GAMMA set for its target (see Registers). Such a tile is
-processed exactly as RGBA8 UNORM at every level, 1 to 11: its codes do not go through
-the sRGB decode table, and every level is encoded as RGBA8 UNORM. Its output layout is
-the same in both cases. GAMMA has no effect on RGBA8 UNORM, RGB10A2 or code 3, which is
-still a format error.
+RGBA8 sRGB tile admitted with GAMMA set for its target (see Registers) and, on
+mipgen_l8_b1, an RGBX8 UNORM tile. The effective format of both is RGBA8 UNORM, and
+such a tile is processed exactly as RGBA8 UNORM at every level, 1 to 11. The codes of
+an sRGB tile with GAMMA set do not go through the sRGB decode table, and every level is
+encoded as RGBA8 UNORM. The fourth byte of an RGBX8 tile is filtered as alpha and
+written in bits 31:24 of each output texel. The output layout of all three is that of
+RGBA8. GAMMA acts on RGBA8 sRGB tiles only and has no effect on RGBA8 UNORM, RGB10A2
+or RGBX8 UNORM. On the levels where code 3 is reserved, GAMMA does not change its
+format error.
 
 
 Texel arithmetic
@@ -480,7 +489,8 @@ aligned. Bits not listed read 0 and ignore writes.
      - ERROR
      - RW1C
      - 0x0
-     - [0] TLAST, [1] FORMAT, [2] ORDER. Sticky, cleared by writing 1.
+     - [0] TLAST, [1] FORMAT, [2] ORDER. Sticky, cleared by writing 1. FORMAT is
+       never set on mipgen_l8_b1.
    * - 0x00C
      - TILE_COUNT
      - RO
@@ -496,7 +506,7 @@ aligned. Bits not listed read 0 and ignore writes.
      - RO
      - see text
      - [31:16] PART, 0x4D47. [15:8] LAYER_REVISION. [7:0] METAL_REVISION. In
-       mipgen_l8_b0 only.
+       mipgen_l8_b0 and mipgen_l8_b1 only.
    * - 0x040 + 4t
      - TARGET_t, t = 0 to 7
      - RW
@@ -508,10 +518,29 @@ GAMMA set makes the target's RGBA8 sRGB tiles filter in gamma space, as RGBA8 UN
 (see Texel formats). In release 1.0 bit 1 of TARGET_t read 0 and ignored writes, so
 software that wrote 1 there now changes the filtering of its sRGB tiles.
 
-ID names the part and its stepping and is not changed by any reset. mipgen_l8_b0
-(stepping B0) reads 0x4D470100: layer revision 0x01 and metal revision 0x00. A
-stepping made in metal only raises the metal revision. The other levels do not
-decode 0x014, so a read there ends with apb_pslverr and read data 0.
+ID names the part and its stepping and is not changed by any reset. A stepping made
+in metal only raises the metal revision. The levels before stepping B0 do not decode
+0x014, so a read there ends with apb_pslverr and read data 0.
+
+.. list-table:: ID by level
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Level
+     - Stepping
+     - Read of 0x014
+   * - mipgen, mipgen_eco1, mipgen_1250
+     -
+     - apb_pslverr, read data 0
+   * - mipgen_l8
+     - A0
+     - apb_pslverr, read data 0
+   * - mipgen_l8_b0
+     - B0
+     - 0x4D470100 (layer revision 0x01, metal revision 0x00)
+   * - mipgen_l8_b1
+     - B1
+     - 0x4D470101 (layer revision 0x01, metal revision 0x01)
 
 STATUS[1] and STATUS[2] follow the core through a two-flop synchronizer and are not
 reset by presetn. CTRL.COMMIT, STATUS[0] and STATUS[3] read 0 after an APB reset,
@@ -531,7 +560,7 @@ cycles the value read is exact. Neither counter is changed by presetn.
    * - Case
      - Effect
    * - address not in the map, or apb_paddr[1:0] not 0 (0x014 is in the map of
-       mipgen_l8_b0 only)
+       mipgen_l8_b0 and mipgen_l8_b1 only)
      - no register changes, read data 0
    * - write to TARGET_t while a commit is open
      - no effect
@@ -677,7 +706,7 @@ Errors and tile order
      - 0
      - that beat
    * - format
-     - format code 3
+     - format code 3, on the levels before mipgen_l8_b1 only
      - 1
      - first beat
    * - order
@@ -712,6 +741,14 @@ update of the cross-tile sums. Its target's cross-tile levels (6 to 11) stay off
 until the target's next error-free tile (0,0), which turns them on again. Levels 1 to 5
 of later error-free tiles are sent as usual. A core reset turns off the cross-tile
 levels of every target in the same way. Errors never stall or stop the block.
+
+On mipgen_l8_b1 a code-3 tile is no format error. It is checked for tlast and order
+errors like any other tile and, when it has one, reports it and is consumed as an
+error tile. An error-free code-3 tile sends its levels and updates the cross-tile sums,
+and when it completes a cross-tile block, that block's texel is encoded as RGBA8
+UNORM. Software sees the difference from A0 and B0, which consumed every code-3 tile
+as a format error and wrote nothing for it. From B1 on, its pyramid is written, and it
+no longer turns off its target's cross-tile levels.
 
 An error is visible in ERROR no later than 16 pclk cycles after the beat at which it
 is found. Every error sets its bit, even when errors of one class follow on

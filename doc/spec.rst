@@ -1359,15 +1359,373 @@ Metal-only changes
 ------------------
 
 A change on B0 in metal only (stepping B1 and later) keeps every cell, fill included,
-in its place. Its RTL, model and testbench changes are patches applied to a copy, and
-the patched RTL is synthesized as the reference for equivalence, with a keep attribute
-on any register that the change leaves constant but the layout still holds. A script on
-a copy of B0's routed database rewires spare gates from the clusters nearest the logic
-that changes, leaves the old drivers in place with their outputs open, and moves a
-metal-revision bit's net to its opposite tie. The changed nets are routed in a scratch
-session from B0's DEF in which every other net is held as special wiring, on M1 to M4,
-and ``scripts/def_splice.py`` splices that wiring into B0's DEF, so that the clock
-trunks and every other net keep their wires. The frozen table of such a level holds
-ports, pins, pin order, outline, clock tree, base layers and the metal above the
-change. ECO 2 was made this way on a copy of B0 as a trial (``make b0-eco2``,
-``runs/b0_eco2_trial.rst``) and is not released.
+in B0's place, and keeps B0's base layers and its metal from V4 up. Its RTL, model and
+testbench changes are patches applied to a copy of release 1.4's sources. The patched
+RTL is synthesized as the reference for equivalence, with a keep attribute on any
+register that the change leaves constant but the layout still holds, so that the two
+netlists pair register by register.
+
+The edit is a script on B0's final DEF, taken only after B0's release checksums have
+been checked. It connects spare gates from the cluster nearest to the logic that
+changes, leaves the old drivers in place, and moves a metal-revision bit's net to its
+opposite tie. It stops unless the nets that it touches are exactly those listed for the
+change. The changed nets are then routed in a scratch session from the edited DEF, in
+which every other net is held as special wiring, on M2 to M4 with pin access on M1.
+``scripts/def_splice.py`` replaces only the changed nets' statements in B0's DEF, so
+that the clock trunks and every other net keep their wires. A changed net whose wiring
+in B0 reaches V4 or above keeps every shape from V4 up, loses only its cut branches
+below V4 and gains new branches on M1 to M4.
+
+The frozen table of such a level holds, against B0's final DEF, the ports, pins, pin
+order, outline, clock tree and base layers, and V4 and M5 to M9. A rule-check marker
+that turns out to be a real violation is fixed on M1 to M4 through the same scratch
+route and splice, with its nets added to the change's list and to the nets-rerouted
+goal with the reason. A real violation on V4 or above needs a named frozen exception,
+and its layers join the masks cut again.
+
+ECO 2 was first made this way on a copy of B0 as a trial (``make b0-eco2``,
+``runs/b0_eco2_trial.rst``), and is released as stepping B1 (section Stepping B1,
+metal-only ECO 2).
+
+
+Stepping B1, metal-only ECO 2
+=============================
+
+Stepping B1, the level mipgen_l8_b1, release 1.5, is ECO 2 made in metal only on
+B0's routed layout of release 1.4. Format code 3, reserved since release 1.0 and a
+format error up to B0, becomes RGBX8 UNORM. A code-3 tile is processed as an RGBA8
+UNORM tile, with its fourth byte filtered as alpha, whatever the GAMMA bit of its
+target, and ERROR.FORMAT is no longer set. ID reads 0x4D470101, with metal revision
+0x01. The view from the ports and registers, including a code-3 tile that has a tlast
+or order error, is given in *RIME-MIPGEN interface* (sections Texel formats, Errors
+and tile order, and Registers).
+
+B1 keeps B0's cells in their places, fill included, its base layers and its metal
+from V4 up. It therefore takes B0's abstract and pins, and only the masks of M1 to M4
+and their vias are cut again. Its timing views are its own.
+
+Sources and build
+-----------------
+
+The level's sources are release 1.4's (the patch chain through b0/tb_id.patch) with
+the level's own patches after them, copied into build/b1/src by ``make b1-src``.
+b1/rtl.patch is the RTL that the metal change realizes. In tile_in, admit_format is 0
+for code 3 as it is for an sRGB tile with GAMMA set, format_error is tied low, and
+apb_regs takes METAL_REVISION 8'h01. The format-error pulse registers (error_pulse_q
+of tile_in and of cfg_core) carry a keep attribute. The change leaves them constant,
+but B0's layout still holds them, and the reference synthesis must hold them too for
+equivalence to pair them. b1/model.patch and b1/tb.patch adapt the model and the
+testbench (section Verification of B1).
+
+``make b1-synth`` synthesizes the patched RTL into build/b1/synth as the reference for
+equivalence. The design description is b1/mipgen_l8_b1.json, the layout uses B0's
+configuration and constraints, and the sign-off configuration is
+signoff/mipgen_l8_b1.toml. ``make b1-finish`` writes the layout in build/b1/flow, one
+stage at a time, into results/asap7/mipgen/base:
+
+.. list-table:: Stages of B1's layout
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Stage
+     - Result
+     - Work
+   * - start
+     - eco2_0_start.def
+     - B0's final DEF, copied after ``make check-release-1.4`` has passed
+   * - edit
+     - eco2_1_edit.def
+     - b1/edit.tcl connects the spares, moves the loads and swaps the revision tie,
+       and writes its records
+   * - prune
+     - eco2_1_pruned.def
+     - ``scripts/def_splice.py prune`` cuts the branches to pins that an extended net
+       gave up
+   * - scratch route
+     - eco2_2_scratch.def
+     - b1/route.tcl routes the changed nets with every other net held
+   * - splice
+     - 6_final.def
+     - ``scripts/def_splice.py splice`` replaces the changed nets' statements in
+       eco2_0_start.def
+   * - netlist and database
+     - 6_final.v, 6_final.odb
+     - b1/netlist.tcl, from the spliced DEF
+   * - stream-out
+     - 6_final.gds
+     - the stock flow's merge of the spliced DEF
+
+``make b1-layout`` adds the rule check and the chain comparison described under Checks
+of B1's layout.
+
+Realization
+-----------
+
+head_format is head_q[272:271] of tile_in, held in u_tile_in.head_q[272] and
+u_tile_in.head_q[271]. These scan flops have QN outputs only, so their nets
+(_002836_ and _002835_) carry the complement of each bit. Every functional load of the
+two bits receives the remapped bits h1' = h1 & ~h0 and h0' = h0 & ~h1. Code 3 then
+reaches the logic as code 0, the old format-error logic reads 0, and codes 0 to 2
+pass unchanged, so gamma_unorm keeps its meaning. With n = ~h on the QN nets, the
+complements of the remapped bits are ~h1' = NAND2(INV(n1), n0) and
+~h0' = NAND2(INV(n0), n1).
+
+The edit takes for each gate the free spare of its type nearest to the placed cells
+that the gate joins. All four come from the grid cluster at row 3, column 6, 5.2 to
+7.6 um from the logic (Manhattan distance between cell centres).
+
+.. list-table:: Cells used by ECO 2
+   :header-rows: 1
+   :widths: 30 14 26 30
+
+   * - Cell
+     - Master
+     - Function
+     - Joins
+   * - spare_3_6_inv_x2
+     - INVx2
+     - h1
+     - head_q[272]
+   * - spare_3_6_inv_x4
+     - INVx4
+     - h0
+     - head_q[271]
+   * - spare_3_6_nand2_x1
+     - NAND2x1
+     - ~h1'
+     - head_q[271], hold4054
+   * - spare_3_6_nand2_x2
+     - NAND2x2
+     - ~h0'
+     - head_q[272], _079364_
+   * - metal_revision_0_opposite
+     - TIEHIx1
+     - metal revision bit 0
+     - its TIELO, beside it
+
+Each head_format bit has one functional load and one scan load. The functional load of
+h1 is hold4054.A, a hold buffer in front of the logic, and that of h0 is _079364_.A, an
+inverter. Both move to the NAND2 outputs. The scan load (an SI pin, or a hold buffer
+whose fanout is all scan) keeps its old net, so the chains stay B0's flop by flop. The
+equivalence checker holds scan_en at 0 and cannot see a broken chain, which is why the
+chains are compared separately.
+
+Metal-revision bit 0 moves from its TIELO (u_apb_regs.g_metal_revision[0].u_bit.g_low.u_tie)
+to the TIEHI placed beside it (metal_revision_0_opposite). The TIELO stays in place
+with its output open, as do the other old drivers. No timing repair was needed, and
+no spare buffer is used.
+
+.. list-table:: Nets changed by the edit (b1/nets.txt)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Net
+     - Change
+   * - _002836_ (QN of head_q[272])
+     - loses hold4054.A, gains the inputs of two spares
+   * - _002835_ (QN of head_q[271])
+     - loses _079364_.A, gains the inputs of two spares
+   * - eco2_head_format_1, eco2_head_format_0
+     - new, from the inverter outputs to the NAND2 inputs
+   * - eco2_admit_bit_1_n, eco2_admit_bit_0_n
+     - new, from the NAND2 outputs to hold4054.A and _079364_.A
+   * - spare_3_6_lo
+     - the cluster's tie net, loses the inputs of the four spares
+   * - _025701_ (metal-revision bit 0)
+     - driven by metal_revision_0_opposite in place of its TIELO
+
+The edit fails unless the nets that it touches are exactly these eight. Its record
+eco2_cells.txt lists each cell whose connections change, eight in B1 (the four
+spares, the loads _079364_ and hold4054, and the two ties of bit 0). The edit also
+fails unless the two ties of bit 0 are the only cells that gain a first connection or
+lose a last one. eco2_spares.txt gives each cell used with its place, role and
+distance to the cells it joins.
+
+Routing and splice
+------------------
+
+b1/route.tcl reads eco2_1_pruned.def and turns every other net into special wiring,
+shape by shape. FIXED regular wiring is not enough, because the router still reroutes
+it. The changed nets are then routed on M2 to M4. The splice copies B0's DEF and
+replaces only the statements of the changed nets. It refuses a scratch DEF whose
+cells, pins or vias differ from B0's, in which a net outside the list has other
+connections, or in which a listed net has new wiring above M4. It checks only new
+wiring.
+
+A changed net whose wiring in B0 reaches V4 or above is extended rather than rerouted.
+It keeps every shape from V4 up, loses only its cut branches below V4, and gains new
+branches on M1 to M4 to the pins that it gained. In B1 none of the eight nets reaches
+V4, so all eight were routed anew.
+
+``make b1-eco-selftest`` makes the change again with M3 as the top layer, so that the
+nets that reach M4 are extended, and that result must pass the rule check as B0 does.
+It then shows each refusal on a faulty copy.
+
+.. list-table:: Self-test of the edit, route and splice
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Case
+     - Faulty copy
+     - Refused by
+   * - raised
+     - the changed nets' wiring raised to M5
+     - the splice, layer outside M1 to M4
+   * - held_rewired
+     - a held net with a connection lost
+     - the splice, unlisted net with changed connections
+   * - cell_moved
+     - one cell moved
+     - the splice, header differs
+   * - pin_missed
+     - a kept pin that the kept wiring misses
+     - the prune, wiring does not reach its pin
+   * - drc_more
+     - one rule-check marker more than B0
+     - the rule-check comparison
+   * - scan_moved
+     - a scan input moved to a new net
+     - the chain check, chain forks or stops
+
+Frozen table and goals
+----------------------
+
+signoff/mipgen_l8_b1.toml holds, against B0's final DEF, the ports, pins, pin order,
+outline, clock tree and base layers (the same cells in the same places, fill
+included), and V4 and M5 to M9 with the vias between them.
+
+.. list-table:: Goals of B1's sign-off
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - Goal
+     - Reason
+   * - cells_moved
+     - 0
+     - a metal-only change
+   * - cells_resized
+     - 0
+     - a metal-only change
+   * - cells_added
+     - 1
+     - The frozen check counts cells in the netlists that it writes, in which B0's
+       opposite ties have no connection. The swap of bit 0 therefore reads as its
+       TIEHI added and its TIELO removed, while base_layers finds both in place.
+   * - cells_removed
+     - 1
+     - as cells_added
+   * - nets_rerouted
+     - at most 8
+     - the nets of b1/nets.txt
+
+No frozen exception is named for the ties. The swap changes no kept item, and an
+exception whose name matches nothing fails the frozen check.
+
+Checks of B1's layout
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 32 24
+
+   * - Check
+     - Target
+     - Passes when
+     - B1
+   * - scan chains
+     - ``make b1-chains``
+     - the chains of 6_final.v equal B0's flop by flop, in order and polarity
+     - 17 chains equal
+   * - rule check in the changed box
+     - ``make b1-drc``
+     - openroad's rule check finds no marker on B1 that it does not find on B0
+     - the same markers as on B0, none new
+   * - spares
+     - ``make b1-check-spares-used``
+     - the rules below
+     - farthest point 20.5 um from an unused INV or NAND2 (near cluster 3_6), the
+       other types as on B0
+   * - metal revision
+     - ``make b1-check-metal-revision``
+     - the ties give the RTL's metal revision
+     - 0x01, bit 0 from its opposite TIEHI, the TIELO beside it open
+
+B0's final DEF carries 40 markers of openroad's rule check in the changed box, whose
+cause is recorded in ``runs/b0_markers.rst``.
+
+The spare check takes the list of used spares from the edit's record. A used spare
+must have every pin on a net of the logic. Every other spare is held to B0's rules
+(inputs on the cluster's ties, outputs open), and the reach of the unused spares of
+each type is bounded by 1.25 times the 21 um pitch, 26.25 um. A type that a cluster
+lost is served by the next cluster, as from a grid point left out, so the bound takes
+over one pitch the same quarter that B0's bound of 18.56 um takes over the grid's
+half diagonal.
+
+``make b1-checks`` runs the eight-lane level's project checks and the floorplan check
+on B1's final layout, then the spare, tie and arrival checks. The arrival check and
+the check of the port registers against the mean arrival are B0's, unchanged.
+``make b1-checks-selftest`` shows the spare check failing on a list that leaves out a
+used spare, and the tie check failing on B0's layout against B1's RTL.
+
+Masks cut again
+---------------
+
+``make b1-masks`` compares B1's GDS with B0's layer by layer
+(``scripts/compare_gds_layers.py``) and fails on a change outside M1, V1, M2, V2, M3,
+V3 and M4. A layer counts as changed when a shape on it differs in any cell, or when
+an instance is added to or removed from a cell that holds shapes on it.
+
+.. list-table:: Layers of B1's GDS against B0's
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Shapes added
+     - Shapes removed
+     - Note
+   * - M1
+     - 0
+     - 0
+     - changed through 35 instances of the router's V1 via cells, added or removed,
+       whose cell holds an M1 pad
+   * - M2
+     - 24
+     - 27
+     -
+   * - M3
+     - 31
+     - 13
+     -
+   * - M4
+     - 15
+     - 2
+     -
+   * - V1, V2, V3
+     -
+     -
+     - changed through the via instances of the new wiring
+   * - V4, M5 to M9 and their vias, base layers
+     - 0
+     - 0
+     - same
+
+Seven masks are cut again (M1, V1, M2, V2, M3, V3 and M4).
+
+Verification of B1
+------------------
+
+B1's bench is B0's with b1/model.patch and b1/tb.patch. The model and the bench take
+code 3 as RGBA8 UNORM, and the bench expects ID to read 0x4D470101. Each survivor of
+the level's mutant draw gets a directed case or a proof that it changes no output.
+Mutant 18 holds bit 24 of the synchronized beat count at 0 and first changes an output
+after 2^24 beats, far beyond the signed-off runs, so its case runs as
+``make b1-survivor-18`` outside the bench. ``make b1-survivor-18-mutant`` runs the same
+case on a copy with the mutant (tests/cases/b1_mutant_18.patch), where it must fail.
+
+Equivalence compares the netlist of B1's layout with the synthesized patched RTL, with
+scan_en held at 0. Sign-off is ``signoff run signoff/mipgen_l8_b1.toml`` with the
+release bars, then ``make b1-checks``, ``make b1-checks-selftest``,
+``make b1-eco-selftest``, ``make b1-masks`` and ``make check-lef-b1``. The record
+check needs a row of the level in runs/signoff.csv, so a recorded sign-off run of B1
+comes before the release run.
