@@ -65,6 +65,7 @@ help:
 	@echo "make check-release-1.1  the rebuilt ECO netlists and DEF against the release 1.1 checksums"
 	@echo "make check-release-1.2  the rebuilt mipgen_1250 netlists and DEF against the release 1.2 checksums"
 	@echo "make check-release-1.3  the rebuilt mipgen_l8 netlists and DEF against the release 1.3 checksums"
+	@echo "make check-release-1.4  the rebuilt mipgen_l8_b0 netlists and DEF against the release 1.4 checksums"
 	@echo "make signoff       the six levels through layout, sign-off and the project checks, and the rebuild checks"
 	@echo "make release       make signoff with the release bars, then the views of the six levels and the LEF checks"
 	@echo "make checks        the project checks on the final layout (CHECK_LAYOUT=3_place: the placed one)"
@@ -84,6 +85,14 @@ help:
 	@echo "make l8-bench-long-tail  its bench on a copy with a longer tail, where it must fail"
 	@echo "make l8-views      its hand-off views in build/l8/views; make l8-views-check: them against flat timing"
 	@echo "make l8-images     the pictures of the eight-lane level"
+	@echo "make b1-src        the patched sources of stepping B1 in build/b1/src; make b1-synth: their synthesis"
+	@echo "make b1-finish     B1's metal-only change on B0's final DEF, to GDS, in build/b1/flow"
+	@echo "make b1-layout     b1-finish with the chain comparison and the rule check in the changed box"
+	@echo "make b1-checks     the project checks on B1's layout, with the used spares and the tie check"
+	@echo "make b1-masks      the layers that B1 changes, from its GDS against B0's"
+	@echo "make b1-views      B1's hand-off views in build/b1/views; make b1-views-check: them against flat timing"
+	@echo "make check-release-1.5  the rebuilt B1 netlists and DEF against the release 1.5 checksums"
+	@echo "make b0-markers    openroad's and the router's rule check over B0's whole die"
 
 tables:
 	tclsh scripts/gen_tables.tcl

@@ -526,3 +526,47 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 80,217 (B0)
      - 12,008
      - release_1_4.rst
+   * - b0-markers
+     - B0 as released in 1.4
+     - openroad's rule check over the whole die on the pre-fill DEF and the final DEF, 761 markers each, the router's check 0 on every stage
+     - 
+     - 
+     - 
+     - 
+     - 761 (openroad), 0 (router)
+     - 80,217
+     - 12,008
+     - b0_markers.rst
+   * - b1-layout-1
+     - B1 (commit 9422afb)
+     - metal-only change on B0's released DEF, 8 nets on M2 to M4, DEF equal to the trial's
+     - 
+     - 
+     - 
+     - 
+     - 0 new markers in the changed box
+     - 80,217
+     - 12,008
+     - b1_change.rst
+   * - b1-signoff-trial
+     - B1 (commit 9422afb)
+     - sign-off without the record row: 29 passed, record failed
+     - +24.6
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 80,217
+     - 12,008
+     - b1_change.rst
+   * - b1-signoff-record
+     - B1 (commit e4e2d03)
+     - sign-off with --record, SIGNOFF PASS, 29 passed, B1's row written
+     - +24.6
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 80,217
+     - 12,008
+     - b1_change.rst
