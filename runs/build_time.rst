@@ -542,3 +542,14 @@ in ci-steps-3 (the bench, coverage and mutants 464 s against 373 s, with 2,038 s
 against 1,610 s), so this machine's speed varies by that much from run to run. The gain
 of 96 s from ci-steps-2b to ci-steps-3 lies within that spread and is not shown by these
 runs alone; the order of the steps, which the tables give, is what changed.
+
+Run ci-steps-6: ``.ci/run`` on a clean clone of commit 56c314d beside the project's
+lock, with an empty HOME, alone on the machine: 36 passed, 0 failed, in 16 min 35 s
+(995 s). The table now takes B1 as the level under work. B1's metal-only stages need
+B0's synthesis (18 s) and whole layout (124 s, at the 8 threads it was released
+with), then B1's stages (101 s), the equivalence of B1's final netlist with scan held
+off (225 s) and the early checks of B0's placed layout and B1's final DEF (212 s and
+234 s). B1's bench, coverage and mutants took 378 s at 7 threads from the start, and
+its proofs 124 s. The steps of the released levels (syntheses, equivalence and early
+checks of release 1.0, ECO 1 and the speed grade) wait behind these for threads and
+end the run, so it is 7 min 29 s longer than ci-steps-5 with B0.

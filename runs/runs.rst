@@ -570,3 +570,25 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 80,217
      - 12,008
      - b1_change.rst
+   * - release-1.5
+     - commit a916de6
+     - make release, 57 steps passed in 2 h 20 min 50 s, SIGNOFF PASS on six levels (lock not applicable in the clone)
+     - +24.6 (B1)
+     - 0
+     - +1.5 (B1)
+     - 0
+     - 0
+     - 80,217 (B1)
+     - 12,008
+     - release_1_5.rst
+   * - ci-steps-6
+     - commit 56c314d
+     - CI's 36 steps with B1 as the level under work, 36 passed in 16 min 35 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - build_time.rst
