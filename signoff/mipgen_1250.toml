@@ -43,7 +43,8 @@ reason = "the register map uses write data bits 0 to 2 and 4 to 7 only"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.req_q*"]
-reason = "commit request, a level held until the core acknowledges it"
+gated_by = ["u_reset_sync_apb.reset_stage2_n*", "u_reset_sync_apb.delay_stage2_n*"]
+reason = "commit request, a level held until the core acknowledges it, and held low by the apb side's reset synchronizer from the assertion of presetn until rst_n of pclk has cleared it"
 
 [[crossing]]
 scheme = "qualified"
@@ -54,7 +55,8 @@ reason = "target registers are held while the commit request is high, and the co
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_core.ack_q*", "u_cfg_core.need_config_q*", "u_cfg_core.configured_q*"]
-reason = "handshake and configuration levels that change at most once a commit"
+gated_by = ["u_reset_sync_core.reset_stage2_n*", "u_reset_sync_core.delay_stage2_n*"]
+reason = "handshake and configuration levels that change at most once a commit, held low by the core's reset synchronizer from the assertion of rst_core_n until rst_n of clk_core has cleared them"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -69,7 +71,14 @@ reason = "error toggles, each held for several pclk periods before it can change
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_core.tile_gray_q*", "u_cfg_core.beat_gray_q*"]
-reason = "tile and beat counters in Gray code, so one bit changes at a time"
+reason = "tile and beat counters in Gray code, one bit changing per count. A core reset clears every bit at one clock edge, so a read that meets it can return any value, which the interface allows (Registers)"
+
+# reset states into the other domain's synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_apb.reset_stage2_n*", "u_reset_sync_apb.delay_stage2_n*", "u_reset_sync_core.delay_stage2_n*"]
+modes = ["func"]
+reason = "reset state of the sending domain, which holds the commit request or the core's handshake levels low at the receiving synchronizer's input while that domain is in reset"
 
 # resets
 [[crossing]]

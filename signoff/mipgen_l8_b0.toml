@@ -76,7 +76,7 @@ reason = "error toggles, each held for several pclk periods before it can change
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_core.tile_gray_q*", "u_cfg_core.beat_gray_q*"]
-reason = "tile and beat counters in Gray code, so one bit changes at a time"
+reason = "tile and beat counters in Gray code, one bit changing per count. A core reset clears every bit at one clock edge, so a read that meets it can return any value, which the interface allows (Registers)"
 
 # resets
 [[crossing]]

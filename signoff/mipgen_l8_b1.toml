@@ -6,37 +6,12 @@ synth = "build/b1/synth/mipgen.v"
 def = "build/b1/flow/results/asap7/mipgen/base/6_final.def"
 gds = "build/b1/flow/results/asap7/mipgen/base/6_final.gds"
 
-# B1's masks must fit B0's base
+# laid out anew on all layers, a drop-in for steppings A0 and B0 at the top
 [frozen]
-start = "build/b0/flow/results/asap7/mipgen/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change with spare cells: cells, fill and the clock tree stay where B0 placed them, and only nets routed on M1 to M4 change"
-
-# The frozen check counts cells in the netlists that it writes, where B0's
-# opposite ties have no connection: the swap of metal-revision bit 0 reads as
-# its TIEHI added and its old TIELO removed, while both stay in place.
-[[goal]]
-figure = "cells_added"
-max = 1
-
-[[goal]]
-figure = "cells_removed"
-max = 1
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# the nets that b1/nets.txt lists by name: both head_format nets, four new
-# ones, the spare cluster's tie net and the revision bit's net
-[[goal]]
-figure = "nets_rerouted"
-max = 8
+start = "build/l8/flow/results/asap7/mipgen/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+reason = "the top places B1 where A0 and B0 stood, on A0's pins, power grid and open M7 tracks; the cells, tree and signal wiring are built anew"
 
 [[mode]]
 name = "func"
@@ -75,7 +50,8 @@ reason = "the register map uses write data bits 0 to 2 and 4 to 7 only"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.req_q*"]
-reason = "commit request, a level held until the core acknowledges it"
+gated_by = ["u_reset_sync_apb.reset_stage2_n*", "u_reset_sync_apb.delay_stage2_n*"]
+reason = "commit request, a level held until the core acknowledges it, and held low by the apb side's reset synchronizer from the assertion of presetn until rst_n of pclk has cleared it"
 
 [[crossing]]
 scheme = "qualified"
@@ -86,7 +62,8 @@ reason = "target registers are held while the commit request is high, and the co
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_core.ack_q*", "u_cfg_core.need_config_q*", "u_cfg_core.configured_q*"]
-reason = "handshake and configuration levels that change at most once a commit"
+gated_by = ["u_reset_sync_core.reset_stage2_n*", "u_reset_sync_core.delay_stage2_n*"]
+reason = "handshake and configuration levels that change at most once a commit, held low by the core's reset synchronizer from the assertion of rst_core_n until rst_n of clk_core has cleared them"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -101,7 +78,14 @@ reason = "error toggles, each held for several pclk periods before it can change
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_core.tile_gray_q*", "u_cfg_core.beat_gray_q*"]
-reason = "tile and beat counters in Gray code, so one bit changes at a time"
+reason = "tile and beat counters in Gray code, one bit changing per count. A core reset clears every bit at one clock edge, so a read that meets it can return any value, which the interface allows (Registers)"
+
+# reset states into the other domain's synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_apb.reset_stage2_n*", "u_reset_sync_apb.delay_stage2_n*", "u_reset_sync_core.delay_stage2_n*"]
+modes = ["func"]
+reason = "reset state of the sending domain, which holds the commit request or the core's handshake levels low at the receiving synchronizer's input while that domain is in reset"
 
 # resets
 [[crossing]]
