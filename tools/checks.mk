@@ -183,7 +183,8 @@ GRADE_FLOORPLAN_DEF ?= $(GRADE_FLOW_RESULTS)/3_place.def
 # ps, release 1.0's mean clk_core arrival at SS as this check measures it, late
 # with derates on sign-off's SS parasitics (sign-off's own measure gives 251.3 ps)
 GRADE_MEAN_ARRIVAL_MAX ?= 271.3
-GRADE_UTILIZATION_MAX   = $(shell sed -n 's/^export MIPGEN_UTILIZATION_MAX *= *//p' $(GRADE_CONFIG))
+# the utilization bound stands in release 1.2's settings, which the level's own include
+GRADE_UTILIZATION_MAX   = $(shell sed -n 's/^export MIPGEN_UTILIZATION_MAX *= *//p' grade1250/config.mk)
 
 GRADE_CHECK_VARS = CHECK_NETLIST=$(GRADE_CHECK_NETLIST) CHECK_SYNTH=$(GRADE_CHECK_SYNTH) CHECK_SDC=$(GRADE_SDC) \
 	CHECK_SPEF=$(GRADE_CHECK_SPEF) CHECK_TB=$(GRADE_SRC)/tb CHECK_MODEL=$(GRADE_SRC)/model \

@@ -119,24 +119,68 @@ ci-b0-spares: $(B0_PLACED_DEF)
 	$(MAKE) --no-print-directory b0-check-spares B0_CHECK_DEF=$(B0_PLACED_DEF)
 	$(MAKE) --no-print-directory b0-check-metal-revision B0_CHECK_DEF=$(B0_PLACED_DEF) B0_CHECK_NETLIST=$(B0_PLACED_V)
 
-# Stepping B1, the level under work: its bench, coverage and mutants on its
-# patched sources, and the metal-only stages on B0's routed layout with the
-# checks that read them. B0's sources are locked now, and make signoff runs its
-# bench, coverage and mutants in full.
-.PHONY: ci-b0-design ci-b1-function ci-b1-early ci-b1-equiv ci-b1-spares
+# Stepping B1 and the speed grade, the levels under work: their bench, coverage
+# and mutants on their patched sources with the reset gating of the handshake, and
+# their layouts through placement with the checks that read them. B0's sources
+# are locked now, and make signoff runs its bench, coverage and mutants in full.
+.PHONY: ci-b0-design ci-b1-function ci-b1-placed ci-b1-placed-checks ci-b1-floorplan ci-b1-early ci-b1-equiv \
+	ci-b1-spares ci-grade-function ci-grade-placed ci-grade-placed-checks ci-grade-floorplan ci-grade-placed-early \
+	ci-grade-placed-equiv
 ci-b0-design: b0-src
 	signoff run signoff/mipgen_l8_b0.toml --only lock,design -j $(CI_JOBS) --out $(CI_DIR)/b0-design
 
 ci-b1-function: b1-src
 	signoff run signoff/mipgen_l8_b1.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/b1-function
 
-ci-b1-early: b1-finish
-	signoff run signoff/mipgen_l8_b1.toml --early $(B1_FLOW_RESULTS)/6_final.def -j $(CI_JOBS) --out $(CI_DIR)/b1-early
+ci-b1-placed: b1-place
+	$(MAKE) --no-print-directory $(B1_PLACED_DEF)
 
-ci-b1-equiv: b1-finish
-	$(MAKE) --no-print-directory b1-equiv B1_EQ_LAYOUT=6_final
+$(B1_PLACED_DEF) $(B1_PLACED_V) &: $(B1_FLOW_RESULTS)/3_place.odb
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $< $(B1_PLACED_DEF) $(B1_PLACED_V) \
+		> $(B1_FLOW_WORK)/write_placed.tcl
+	$(FLOW_PNR) -exit $(B1_FLOW_WORK)/write_placed.tcl > $(B1_FLOW_WORK)/write_placed.log 2>&1 \
+		|| { rm -f $(B1_PLACED_DEF) $(B1_PLACED_V); tail -n 20 $(B1_FLOW_WORK)/write_placed.log; exit 1; }
 
-# the spares that the change used and the revision ties, on its final layout
-ci-b1-spares: b1-finish
-	$(MAKE) --no-print-directory b1-check-spares-used
-	$(MAKE) --no-print-directory b1-check-metal-revision
+ci-b1-placed-checks: $(B1_PLACED_DEF)
+	CHECK_DEF=$(B1_PLACED_DEF) $(FLOW_OPENROAD) -exit -no_init scripts/check_placed.tcl
+
+ci-b1-floorplan: $(B1_PLACED_DEF)
+	$(MAKE) --no-print-directory b1-check-floorplan B1_FLOORPLAN_DEF=$(B1_PLACED_DEF)
+
+ci-b1-early: $(B1_PLACED_DEF)
+	signoff run signoff/mipgen_l8_b1.toml --early $(B1_PLACED_DEF) -j $(CI_JOBS) --out $(CI_DIR)/b1-early
+
+ci-b1-equiv: $(B1_PLACED_DEF)
+	$(MAKE) --no-print-directory b1-equiv B1_EQ_LAYOUT=3_place
+
+# B1's spares and metal-revision ties as placed, before the tree
+ci-b1-spares: $(B1_PLACED_DEF)
+	$(MAKE) --no-print-directory b1-check-spares B1_CHECK_DEF=$(B1_PLACED_DEF)
+	$(MAKE) --no-print-directory b1-check-metal-revision B1_CHECK_DEF=$(B1_PLACED_DEF) B1_CHECK_NETLIST=$(B1_PLACED_V)
+
+GRADE_PLACED_DEF := $(GRADE_FLOW_RESULTS)/3_place.def
+GRADE_PLACED_V   := $(GRADE_FLOW_RESULTS)/3_place.v
+
+ci-grade-function: grade-src
+	signoff run signoff/mipgen_1250.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/grade1250-function
+
+ci-grade-placed: grade-place
+	$(MAKE) --no-print-directory $(GRADE_PLACED_V)
+
+$(GRADE_PLACED_V): $(GRADE_FLOW_RESULTS)/3_place.odb
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $< $(GRADE_PLACED_DEF) $(GRADE_PLACED_V) \
+		> $(GRADE_FLOW_WORK)/write_placed.tcl
+	$(FLOW_PNR) -exit $(GRADE_FLOW_WORK)/write_placed.tcl > $(GRADE_FLOW_WORK)/write_placed.log 2>&1 \
+		|| { rm -f $(GRADE_PLACED_DEF) $(GRADE_PLACED_V); tail -n 20 $(GRADE_FLOW_WORK)/write_placed.log; exit 1; }
+
+ci-grade-placed-checks: $(GRADE_PLACED_V)
+	CHECK_DEF=$(GRADE_PLACED_DEF) $(FLOW_OPENROAD) -exit -no_init scripts/check_placed.tcl
+
+ci-grade-floorplan: $(GRADE_PLACED_V)
+	$(MAKE) --no-print-directory grade-check-floorplan GRADE_FLOORPLAN_DEF=$(GRADE_PLACED_DEF) GRADE_FLOORPLAN_PREREQUISITE=
+
+ci-grade-placed-early: $(GRADE_PLACED_V)
+	signoff run signoff/mipgen_1250.toml --early $(GRADE_PLACED_DEF) -j $(CI_JOBS) --out $(CI_DIR)/grade1250-placed-early
+
+ci-grade-placed-equiv: $(GRADE_PLACED_V)
+	$(MAKE) --no-print-directory grade-equiv GRADE_EQ_LAYOUT=3_place

@@ -7,9 +7,11 @@ GRADE_SRC_DONE := $(GRADE_SRC)/patches.txt
 GRADE_DESIGN   := grade1250/mipgen_1250.json
 GRADE_SDC      := grade1250/mipgen_1250_func.sdc
 GRADE_FLOW_SDC := grade1250/mipgen_1250_flow.sdc
-GRADE_CONFIG   := grade1250/config.mk
-# ECO 1's patches first, in name order, then the level's own
-GRADE_PATCHES  := $(sort $(wildcard eco/*.patch)) grade1250/rtl.patch $(wildcard grade1250/tb.patch)
+GRADE_CONFIG   := layout/grade1250.mk
+# ECO 1's patches first, in name order, then the level's own, then the reset
+# mend of the crossings
+GRADE_PATCHES  := $(sort $(wildcard eco/*.patch)) grade1250/rtl.patch $(wildcard grade1250/tb.patch) \
+	$(CROSSING_PATCHES)
 
 GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
 GRADE_RTL := $(call design_files,$(GRADE_DESIGN))
@@ -45,7 +47,7 @@ GRADE_FLOW_MAKE_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(GRADE_FLOW_RESULTS)/1_2_yosys.v -o $(GRADE_FLOW_RESULTS)/1_2_yosys.sdc
 GRADE_FLOW_MAKE = $(MAKE) $(GRADE_FLOW_MAKE_ARGS) OPENROAD_EXE=$(FLOW_PNR) CTS_ARGS="$(GRADE_CTS_ARGS)"
 
-GRADE_FLOW_SOURCES = $(filter-out flow/views_%,$(wildcard flow/*.tcl)) flow/config.mk $(GRADE_CONFIG) \
+GRADE_FLOW_SOURCES = $(filter-out flow/views_%,$(wildcard flow/*.tcl)) flow/config.mk grade1250/config.mk $(GRADE_CONFIG) \
 	$(wildcard grade1250/*.tcl) tools/grade1250.mk $(GRADE_FLOW_SDC) $(GRADE_SDC)
 
 $(GRADE_FLOW_WORK)/flow.stamp: FORCE

@@ -225,9 +225,8 @@ b0-views: $(B0_VIEWS_DIR)/mipgen_rtl.f $(B0_VIEWS_DIR)/mipgen_spares.txt
 b0-views-check:
 	$(MAKE) --no-print-directory views-check $(B0_VIEWS_ARGS)
 
-# mipgen_l8_b1: the views of stepping B1 from its patched layout into
-# build/b1/views, timed as B0's, with its patched RTL and the spare list that
-# marks the cells that its change used
+# mipgen_l8_b1: the views of stepping B1 into build/b1/views, timed as B0's,
+# with its patched RTL and the list of its spare cells
 B1_VIEWS_DIR   := $(B1_DIR)/views
 B1_VIEWS_STAMP := build/stamps/b1-views.stamp
 B1_VIEWS_ARGS   = VIEWS_DIR=$(B1_VIEWS_DIR) VIEWS_RESULTS=$(B1_FLOW_RESULTS) VIEWS_STAMP=$(B1_VIEWS_STAMP) \
@@ -237,7 +236,7 @@ $(eval $(call views_rtl,$(B1_VIEWS_DIR),$(B1_RTL),$(B1_SRC_DONE)))
 
 $(B1_VIEWS_DIR)/mipgen_spares.txt: $(B1_FLOW_RESULTS)/6_final.def scripts/spare_list.py
 	mkdir -p $(@D)
-	python3 scripts/spare_list.py $< $@ --used $(B1_FLOW_RESULTS)/eco2_spares.txt
+	python3 scripts/spare_list.py $< $@
 
 .PHONY: b1-views b1-views-check
 b1-views: $(B1_VIEWS_DIR)/mipgen_rtl.f $(B1_VIEWS_DIR)/mipgen_spares.txt $(B1_FLOW_RESULTS)/6_final.odb
