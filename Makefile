@@ -13,12 +13,15 @@ ECO_SRC      := $(ECO_DIR)/src
 ECO_SRC_DONE := $(ECO_SRC)/patches.txt
 ECO_DESIGN   := eco/mipgen_eco1.json
 
+# the reset mend of the crossings, applied by the levels that are delivered
+CROSSING_PATCHES := crossing/rtl.patch $(wildcard crossing/tb.patch)
+
 include tools/synth.mk
 include tools/grade1250.mk
 include tools/l8.mk
 include tools/b0.mk
 include tools/b1.mk
-include tools/b1_eco.mk
+include tools/crossing_bench.mk
 include b0/verify.mk
 include b1/verify.mk
 include b1/markers.mk
@@ -31,9 +34,7 @@ include tools/b0_eco2.mk
 include tools/ci.mk
 include tools/checks.mk
 include b0/checks.mk
-include b1/checks.mk
 include tools/b0_checks.mk
-include tools/b1_checks.mk
 include release_checks.mk
 
 .PHONY: help tables check-tables bench signoff release checks checks-selftest ci clean images \
@@ -63,7 +64,6 @@ help:
 	@echo "make check-lef-1250  the speed grade's LEF against the 1.0 outline, pins and open M7 tracks"
 	@echo "make check-release-1.0  the rebuilt 1.0 netlists and DEF against the release checksums"
 	@echo "make check-release-1.1  the rebuilt ECO netlists and DEF against the release 1.1 checksums"
-	@echo "make check-release-1.2  the rebuilt mipgen_1250 netlists and DEF against the release 1.2 checksums"
 	@echo "make check-release-1.3  the rebuilt mipgen_l8 netlists and DEF against the release 1.3 checksums"
 	@echo "make check-release-1.4  the rebuilt mipgen_l8_b0 netlists and DEF against the release 1.4 checksums"
 	@echo "make signoff       the six levels through layout, sign-off and the project checks, and the rebuild checks"
@@ -86,12 +86,10 @@ help:
 	@echo "make l8-views      its hand-off views in build/l8/views; make l8-views-check: them against flat timing"
 	@echo "make l8-images     the pictures of the eight-lane level"
 	@echo "make b1-src        the patched sources of stepping B1 in build/b1/src; make b1-synth: their synthesis"
-	@echo "make b1-finish     B1's metal-only change on B0's final DEF, to GDS, in build/b1/flow"
-	@echo "make b1-layout     b1-finish with the chain comparison and the rule check in the changed box"
-	@echo "make b1-checks     the project checks on B1's layout, with the used spares and the tie check"
-	@echo "make b1-masks      the layers that B1 changes, from its GDS against B0's"
+	@echo "make b1-place      B1's floorplan, scan, spares and placement, with B0's flow, in build/b1/flow"
+	@echo "make b1-finish     its clock tree, routing and GDS"
+	@echo "make b1-checks     the project checks on B1's layout, with the spare, revision-tie and arrival checks"
 	@echo "make b1-views      B1's hand-off views in build/b1/views; make b1-views-check: them against flat timing"
-	@echo "make check-release-1.5  the rebuilt B1 netlists and DEF against the release 1.5 checksums"
 	@echo "make b0-markers    openroad's and the router's rule check over B0's whole die"
 
 tables:
