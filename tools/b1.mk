@@ -38,16 +38,18 @@ B1_EQ_ARGS = $(if $(filter synth,$(B1_EQ_LAYOUT)),\
 b1-equiv: $(B1_SYNTH_DIR)/mipgen.v
 	$(MAKE) --no-print-directory equiv $(B1_EQ_ARGS) EQ_STAGES=$(B1_SYNTH_DIR)/stages EQ_RTL="$(B1_RTL)"
 
-# layout: B0's flow, settings and hooks on B1's netlist, anew on every layer, in
-# build/b1/flow. The metal-only stages of release 1.5 (tools/b1_eco.mk) are no
+# layout: B0's flow, settings and hooks on B1's netlist (layout/b1.mk), anew on
+# every layer, in build/b1/flow. The metal-only stages of release 1.5 (tools/b1_eco.mk) are no
 # longer part of the build.
 B1_FLOW_WORK    = $(abspath $(B1_DIR)/flow)
 B1_FLOW_RESULTS = $(B1_FLOW_WORK)/results/asap7/mipgen/base
 B1_NETLIST     ?= $(B1_SYNTH_DIR)/mipgen.v
 B1_THREADS     ?= 8
 
+B1_CONFIG      := layout/b1.mk
+
 B1_FLOW_MAKE_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath $(B0_CONFIG)) \
+	DESIGN_CONFIG=$(abspath $(B1_CONFIG)) \
 	WORK_HOME=$(B1_FLOW_WORK) \
 	NUM_CORES=$(B1_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(B1_NETLIST)) \
@@ -56,7 +58,7 @@ B1_FLOW_MAKE_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
 B1_FLOW_MAKE = $(MAKE) $(B1_FLOW_MAKE_ARGS) OPENROAD_EXE=$(FLOW_PNR) CTS_ARGS="$(B0_CTS_ARGS)"
 
 $(B1_FLOW_WORK)/flow.stamp: FORCE
-	@scripts/stamp.sh $@ $(B0_FLOW_SOURCES)
+	@scripts/stamp.sh $@ $(B0_FLOW_SOURCES) $(B1_CONFIG)
 
 $(B1_FLOW_RESULTS)/1_2_yosys.v: $(B1_NETLIST) $(B1_FLOW_WORK)/flow.stamp
 	mkdir -p $(@D)
@@ -105,7 +107,7 @@ B1_CHECK_SPEF     ?= build/signoff/mipgen_l8_b1/parasitics/SS.spef
 B1_SIGNOFF_REPORT ?= build/signoff/mipgen_l8_b1/report.json
 
 B1_CHECK_VARS = CHECK_NETLIST=$(B1_CHECK_NETLIST) CHECK_SYNTH=$(B1_SYNTH_DIR)/mipgen.v CHECK_SDC=$(B0_SDC) \
-	CHECK_SPEF=$(B1_CHECK_SPEF) CHECK_TB=$(B1_SRC)/tb CHECK_MODEL=$(B1_SRC)/model CHECK_CONFIG=$(B0_CONFIG) \
+	CHECK_SPEF=$(B1_CHECK_SPEF) CHECK_TB=$(B1_SRC)/tb CHECK_MODEL=$(B1_SRC)/model CHECK_CONFIG=$(B1_CONFIG) \
 	CHECK_DIE_AREA_MAX=$(B0_DIE_AREA_MAX) CHECK_UTILIZATION_MAX=$(B0_UTILIZATION_MAX) \
 	CHECK_SPARE_PREFIX=$(B0_SPARE_PREFIX) CHECK_SPARE_PITCH=$(B0_SPARE_PITCH) CHECK_SPARE_CLUSTERS=$(B0_SPARE_CLUSTERS) \
 	CHECK_RTL=$(B1_SRC)/rtl/mipgen_apb_regs.v CHECK_SIGNOFF_REPORT=$(B1_SIGNOFF_REPORT) CHECK_DESIGN_NAME=mipgen_l8_b1
