@@ -127,3 +127,76 @@ crossing-bench-unmended:
 	$(call crossing_bench_fails,l8-bench-unmended,L8,$(CROSSING_L8_BEFORE) crossing/tb.patch)
 	$(call crossing_bench_fails,1250-bench-unmended,1250,$(CROSSING_1250_BEFORE) crossing/tb.patch)
 	@echo "crossing-bench-unmended: the apb reset case failed on both levels without the mend, as it must"
+
+# Mutant survivor on both levels: rst_n stuck at 1 in the cfg_ack gate of u_cfg_core.
+# The stale ack_q that the gate blocks needs clk_core stopped across a core reset,
+# which the signed-off runs never do, so +test=stale_ack runs alone through the
+# sign-off bench on copies with the case (tests/cases/crossing_ack_case.patch). It
+# must pass on both levels, and fail on copies with the mutant
+# (tests/cases/crossing_ack_mutant.patch).
+CROSSING_ACK_CASE := tests/cases/crossing_ack_case.patch
+CROSSING_ACK_MUTANT := tests/cases/crossing_ack_mutant.patch
+CROSSING_ACK_PLUSARGS := "+test=stale_ack"
+CROSSING_ACK_LOG := signoff-bench/bench/run.test=stale_ack.log
+# seconds for one sign-off bench run, which takes about 3 minutes with its build
+CROSSING_ACK_TIMEOUT := 2400
+
+# the mutant's stale ack closes the software commit, and need_config opens an automatic one
+CROSSING_ACK_FAILS := \
+	'STATUS 00000009 with clk_core held after the core reset, expected the software commit open alone' \
+	'STATUS [0-9a-f]{8} after clk_core restarted: an automatic commit is open'
+
+.PHONY: crossing-survivor-ack crossing-survivor-ack-mutant
+
+# $(call crossing_ack_copy,FOLDER,LEVEL,PATCHES)
+define crossing_ack_copy
+	rm -rf $(CROSSING_DIR)/$(1)
+	scripts/level_src.sh $(CROSSING_DIR)/$(1)/src $(3)
+	sed -e 's#$(CROSSING_$(2)_SRC)/#$(CROSSING_DIR)/$(1)/src/#' \
+		-e '/"plusargs"/,/\]/c\      "plusargs": [$(CROSSING_ACK_PLUSARGS)]' \
+		$(CROSSING_$(2)_DESIGN) > $(CROSSING_DIR)/$(1)/design.json
+	sed 's#^design = .*#design = "$(CROSSING_DIR)/$(1)/design.json"#' $(CROSSING_$(2)_CONFIG) > $(CROSSING_DIR)/$(1)/signoff.toml
+endef
+
+# $(call crossing_ack_run,FOLDER): the sign-off bench on the copy, leaving its status in FOLDER/status
+define crossing_ack_run
+	@timeout $(CROSSING_ACK_TIMEOUT) signoff run $(CROSSING_DIR)/$(1)/signoff.toml --only lock,design,bench \
+	    -j $(CROSSING_THREADS) --out $(CROSSING_DIR)/$(1)/signoff-bench > $(CROSSING_DIR)/$(1)/signoff.log 2>&1; \
+	  echo $$? > $(CROSSING_DIR)/$(1)/status
+endef
+
+crossing-survivor-ack:
+	$(call crossing_ack_copy,survivor-ack/l8,L8,$(CROSSING_L8_AFTER) $(CROSSING_ACK_CASE))
+	$(call crossing_ack_copy,survivor-ack/1250,1250,$(CROSSING_1250_AFTER) $(CROSSING_ACK_CASE))
+	$(call crossing_ack_run,survivor-ack/l8)
+	$(call crossing_ack_run,survivor-ack/1250)
+	@failed=0; \
+	for level in l8 1250; do \
+	  dir=$(CROSSING_DIR)/survivor-ack/$$level; log=$$dir/$(CROSSING_ACK_LOG); \
+	  if [ "$$(cat $$dir/status)" = 0 ] && grep -q '^bench: test stale_ack seed 1 ' $$log && $(call crossing_passed,$$log); then \
+	    grep -h -x 'BENCH PASS' $$log; echo "crossing-survivor-ack: $$level passed"; \
+	  else \
+	    failed=1; tail -n 8 $$dir/signoff.log; grep -s -m 5 'BENCH FAIL' $$log; \
+	    echo "crossing-survivor-ack: $$level FAILED, sign-off status $$(cat $$dir/status)"; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The bench must fail on each level, not time out, and each pattern must match a
+# line of the case's log.
+crossing-survivor-ack-mutant:
+	$(call crossing_ack_copy,survivor-ack-mutant/l8,L8,$(CROSSING_L8_AFTER) $(CROSSING_ACK_CASE) $(CROSSING_ACK_MUTANT))
+	$(call crossing_ack_copy,survivor-ack-mutant/1250,1250,$(CROSSING_1250_AFTER) $(CROSSING_ACK_CASE) $(CROSSING_ACK_MUTANT))
+	$(call crossing_ack_run,survivor-ack-mutant/l8)
+	$(call crossing_ack_run,survivor-ack-mutant/1250)
+	@for level in l8 1250; do \
+	  dir=$(CROSSING_DIR)/survivor-ack-mutant/$$level; log=$$dir/$(CROSSING_ACK_LOG); status=$$(cat $$dir/status); \
+	  if [ "$$status" = 0 ] || [ "$$status" = 124 ] || ! grep -q -E '^FAIL +bench ' $$dir/signoff.log; then \
+	    tail -n 8 $$dir/signoff.log; echo "crossing-survivor-ack-mutant: $$level ended with status $$status, not a bench failure"; exit 1; \
+	  fi; \
+	  grep -q '^bench: test stale_ack seed 1 ' $$log || { echo "crossing-survivor-ack-mutant: $$level did not run stale_ack"; exit 1; }; \
+	  for pattern in $(CROSSING_ACK_FAILS); do \
+	    grep -h -E -m 1 "$$pattern" $$log || { echo "crossing-survivor-ack-mutant: no '$$pattern' in $$log"; exit 1; }; \
+	  done; \
+	done
+	@echo "crossing-survivor-ack-mutant: the stale ack case failed on the mutant on both levels, as it must"
