@@ -64,11 +64,11 @@ B0_LEF ?= $(B0_VIEWS_DIR)/mipgen.lef
 check-lef-b0:
 	python3 scripts/compare_abstract.py $(L8_LEF) $(B0_LEF)
 
-# B1 keeps B0's abstract, statement by statement
+# B1 is laid out anew in A0's abstract, as B0 was
 B1_LEF ?= $(B1_VIEWS_DIR)/mipgen.lef
 
 check-lef-b1:
-	python3 scripts/compare_lef.py $(B0_LEF) $(B1_LEF)
+	python3 scripts/compare_abstract.py $(L8_LEF) $(B1_LEF)
 
 # each check on a copy of its good input with one fault, where it must fail
 # with the message given
