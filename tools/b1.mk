@@ -105,11 +105,14 @@ B1_CHECK_DEF      ?= $(B1_FLOW_RESULTS)/6_final.def
 B1_CHECK_NETLIST  ?= $(B1_FLOW_RESULTS)/6_final.v
 B1_CHECK_SPEF     ?= build/signoff/mipgen_l8_b1/parasitics/SS.spef
 B1_SIGNOFF_REPORT ?= build/signoff/mipgen_l8_b1/report.json
+# B0's 51 grid clusters and 5 beside units, and the 16 that B1's placement adds for
+# reach, one fewer than B0's
+B1_SPARE_CLUSTERS ?= 72
 
 B1_CHECK_VARS = CHECK_NETLIST=$(B1_CHECK_NETLIST) CHECK_SYNTH=$(B1_SYNTH_DIR)/mipgen.v CHECK_SDC=$(B0_SDC) \
 	CHECK_SPEF=$(B1_CHECK_SPEF) CHECK_TB=$(B1_SRC)/tb CHECK_MODEL=$(B1_SRC)/model CHECK_CONFIG=$(B1_CONFIG) \
 	CHECK_DIE_AREA_MAX=$(B0_DIE_AREA_MAX) CHECK_UTILIZATION_MAX=$(B0_UTILIZATION_MAX) \
-	CHECK_SPARE_PREFIX=$(B0_SPARE_PREFIX) CHECK_SPARE_PITCH=$(B0_SPARE_PITCH) CHECK_SPARE_CLUSTERS=$(B0_SPARE_CLUSTERS) \
+	CHECK_SPARE_PREFIX=$(B0_SPARE_PREFIX) CHECK_SPARE_PITCH=$(B0_SPARE_PITCH) CHECK_SPARE_CLUSTERS=$(B1_SPARE_CLUSTERS) \
 	CHECK_RTL=$(B1_SRC)/rtl/mipgen_apb_regs.v CHECK_SIGNOFF_REPORT=$(B1_SIGNOFF_REPORT) CHECK_DESIGN_NAME=mipgen_l8_b1
 
 .PHONY: b1-checks b1-check-spares b1-check-metal-revision b1-check-arrival b1-check-floorplan
