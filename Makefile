@@ -90,6 +90,10 @@ help:
 	@echo "make b1-finish     its clock tree, routing and GDS"
 	@echo "make b1-checks     the project checks on B1's layout, with the spare, revision-tie and arrival checks"
 	@echo "make b1-views      B1's hand-off views in build/b1/views; make b1-views-check: them against flat timing"
+	@echo "make crossing-powerup  the reset cases of B1 and the speed grade from all ones, with the reset gating"
+	@echo "make crossing-powerup-unmended  the same without the gating, where they must fail"
+	@echo "make crossing-bench-unmended  the APB reset case in the sign-off bench without the gating, where it must fail"
+	@echo "make crossing-survivor-ack  the stale-acknowledge case; make crossing-survivor-ack-mutant: on the mutant, where it must fail"
 	@echo "make b0-markers    openroad's and the router's rule check over B0's whole die"
 
 tables:
