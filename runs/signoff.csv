@@ -17,20 +17,20 @@ mipgen,timed_endpoints,62880
 mipgen,wire_length_um,415907
 mipgen_1250,bench_lanes,4
 mipgen_1250,bench_tile_cycles,255.999
-mipgen_1250,cell_area_um2,10309.7
+mipgen_1250,cell_area_um2,10351.9
 mipgen_1250,core_area_um2,30995.7
 mipgen_1250,die_area_um2,31782.5
-mipgen_1250,excepted_endpoints,1618
+mipgen_1250,excepted_endpoints,1634
 mipgen_1250,exceptions,20
-mipgen_1250,hold_slack_ns,0.00734
+mipgen_1250,hold_slack_ns,0.01026
 mipgen_1250,max_delays_ns,15.8
 mipgen_1250,period_ns,0.8
-mipgen_1250,power_mw,73.595
-mipgen_1250,setup_slack_ns,0.033674
-mipgen_1250,synth_cells,55425
+mipgen_1250,power_mw,73.6382
+mipgen_1250,setup_slack_ns,0.029634
+mipgen_1250,synth_cells,55538
 mipgen_1250,tile_cycles_x_lanes,1023.99
 mipgen_1250,timed_endpoints,62976
-mipgen_1250,wire_length_um,419553
+mipgen_1250,wire_length_um,419214
 mipgen_eco1,bench_lanes,4
 mipgen_eco1,bench_tile_cycles,255.999
 mipgen_eco1,cell_area_um2,10181.4
@@ -88,19 +88,19 @@ mipgen_l8_b0,wire_length_um,490562
 mipgen_l8_b1,bench_lanes,8
 mipgen_l8_b1,bench_tile_cycles,128
 mipgen_l8_b1,bench_tile_latency,78
-mipgen_l8_b1,cell_area_um2,12007.6
+mipgen_l8_b1,cell_area_um2,11993.5
 mipgen_l8_b1,core_area_um2,33949
 mipgen_l8_b1,die_area_um2,34772.3
-mipgen_l8_b1,excepted_endpoints,1632
+mipgen_l8_b1,excepted_endpoints,1644
 mipgen_l8_b1,exceptions,20
-mipgen_l8_b1,hold_slack_ns,0.00154
+mipgen_l8_b1,hold_slack_ns,0.011631
 mipgen_l8_b1,lanes,8
 mipgen_l8_b1,max_delays_ns,15.889
 mipgen_l8_b1,period_ns,0.889
-mipgen_l8_b1,power_mw,80.393
-mipgen_l8_b1,setup_slack_ns,0.024598
-mipgen_l8_b1,synth_cells,69496
+mipgen_l8_b1,power_mw,80.6382
+mipgen_l8_b1,setup_slack_ns,0.037074
+mipgen_l8_b1,synth_cells,69643
 mipgen_l8_b1,tile_cycles,128
 mipgen_l8_b1,tile_cycles_x_lanes,1024
-mipgen_l8_b1,timed_endpoints,65372
-mipgen_l8_b1,wire_length_um,490583
+mipgen_l8_b1,timed_endpoints,65370
+mipgen_l8_b1,wire_length_um,493934
