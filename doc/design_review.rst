@@ -533,8 +533,11 @@ Metal-only ECO 2
 ================
 
 Stepping B1, ECO 2 in metal only on B0 (*RIME-MIPGEN specification*, section Stepping
-B1, metal-only ECO 2), had the same kind of review after the ECO 2 trial, on the plan
-of the metal-only change, the trial's record and B0's scripts and checks.
+B1), had the same kind of review after the ECO 2 trial, on the plan of the metal-only
+change, the trial's record and B0's scripts and checks. Release 1.5 was that change.
+B1 is now laid out anew with the reset gating (section Reset gating of the handshake
+below), so the checks named in rows T1, T2, T4 and T6 ran on release 1.5's layout and
+run at commit b9142fd.
 
 .. list-table::
    :header-rows: 1
@@ -600,3 +603,71 @@ of the metal-only change, the trial's record and B0's scripts and checks.
        the used spares, and the interface gives the ID value for B1.
      - ``make b1-check-spares-used`` and its failing copy in ``make
        b1-checks-selftest``; the spare list of B1's views
+
+
+Reset gating of the handshake
+=============================
+
+The commit handshake of mipgen_1250 and mipgen_l8_b1 was reviewed again against the
+integration notes' rule that either reset may be asserted and released with or
+without a clock. The fix adds gates to both clock domains, so the levels were laid out
+anew and the crossing table of their sign-off configurations was reviewed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Power-up with pclk stopped and presetn low, rst_core_n released, a tile
+       presented. req_q kept its power-up value, the core confirmed a commit of the
+       target registers' power-up values, and in about half of the power-ups
+       tile_tready rose about 10 clk_core cycles after rst_core_n.
+     - serious
+     - req leaves pclk gated by rst_sync_n and rst_n of pclk, so it is 0 while
+       presetn is low and until rst_n has cleared req_q.
+     - +test=core_reset (first case); ``make crossing-powerup``, from all ones, and
+       ``make crossing-powerup-unmended``, where it must fail
+   * - R2
+     - Power-up with clk_core stopped and rst_core_n low, presetn released. ack,
+       need_config and configured kept their power-up values: STATUS read 0x5 to
+       0xF and all eight TARGET_t writes ended with apb_pslverr, and the commit later
+       carried the register defaults.
+     - serious
+     - ack, the automatic request and the configured flag leave clk_core gated by
+       rst_sync_n and rst_n of clk_core.
+     - +test=apb_reset (first case); ``make crossing-powerup`` and
+       ``make crossing-powerup-unmended``
+   * - R3
+     - A COMMIT written with the core in reset, then pclk stopped and presetn
+       asserted, then rst_core_n released: the core confirmed the commit with presetn
+       low, and tile_tready rose.
+     - serious
+     - as R1: req falls at once when presetn is asserted, so the commit is dropped
+     - +test=apb_reset; ``make crossing-bench-unmended``, where it must fail
+   * - R4
+     - The gates put each domain's reset flops in front of the other domain's
+       synchronizer. The crossing check reported them as crossings with no entry.
+     - minor
+     - Listed with the reset scheme, and as gating flops of the synchronizers they
+       meet, with the reason.
+     - sign-off crossings of both levels
+   * - R5
+     - The reason given for the counters' crossing, one bit changing at a time, is
+       not true at a core reset, which clears every bit at one edge.
+     - minor
+     - The reason and the interface state that a counter read that meets a core
+       reset can return any value. The design is unchanged.
+     - none: no check can show a read at a reset to be wrong
+   * - R6
+     - At 800 ps the new layout of mipgen_1250 lost tile_tvalid's port buffer in
+       repair, and the sign-off's port-buffer check failed.
+     - minor
+     - A hook after the tree buffers every interface input that reaches logic
+       directly and keeps the buffer from later repair.
+     - sign-off electrical of mipgen_1250
+

@@ -152,7 +152,13 @@ Clocks and resets
 
 The two resets are independent, and each domain synchronizes its own. After a core
 reset the block accepts tiles only once the APB side has copied the setting into the
-core, so pclk must run and presetn must be released for the tile stream to start. The
+core, so pclk must run and presetn must be released for the tile stream to start.
+mipgen_1250 and mipgen_l8_b1 meet the reset rows for every clock state: a domain whose
+port reset is asserted sends nothing to the other, with or without its clock. The
+earlier levels (mipgen, mipgen_eco1, mipgen_l8, mipgen_l8_b0) do not. There a domain
+held in reset without its clock drives the other with its power-up state
+(*RIME-MIPGEN interface*, section Resets), so a top that uses them runs both clocks
+while either reset is asserted and until it has been released. The
 port budgets below count from the mean clock arrival at the block's registers.
 
 The block's clock insertion delay, as its Liberty views give it (min_clock_tree_path
@@ -359,11 +365,12 @@ figures below come from run release-1.1 (``runs/release_1_1.rst``), its views an
 Release 1.2
 ===========
 
-Release 1.2 is the speed grade mipgen_1250: release 1.1's function with clk_core at
-800 ps (1,250 MHz) at SS, a new layout in release 1.0's slot (*RIME-MIPGEN
-specification*, section Speed grade 1,250 MHz). For the top it is a drop-in in the
-floorplan and the power grid, and a new set of timing views. The figures below come
-from run release-1.2 (``runs/release_1_2.rst``), its views and its ``make
+mipgen_1250 is the speed grade: release 1.1's function with clk_core at 800 ps
+(1,250 MHz) at SS and the reset gating of the handshake, a new layout in release 1.0's
+slot (*RIME-MIPGEN specification*, section Speed grade 1,250 MHz). Release 1.2 was its
+first layout, without the reset gating. For the top it is a drop-in in the floorplan
+and the power grid, and a new set of timing views. The figures below come from run
+gating-grade-signoff (``runs/reset_gating.rst``), its views and its ``make
 grade-checks``.
 
 .. list-table::
@@ -385,8 +392,8 @@ grade-checks``.
      - new tree, mean arrival at or below 1.0's at every corner (table below). The top
        balances its clock to the new figures.
    * - power
-     - 73.60 mW on +test=workload at TT (1.1: 68.68 mW), of which 54.00 mW in the
-       SRAMs' Liberty power and 1.14 mW leakage; SLVT share 2.96% of 64,786 standard
+     - 73.64 mW on +test=workload at TT (1.1: 68.68 mW), of which 54.01 mW in the
+       SRAMs' Liberty power and 1.14 mW leakage; SLVT share 2.99% of 65,309 standard
        cells
    * - scan
      - 15,066 scan flops: chains 0 to 15 hold 927 flops each on clk_core, chain 16
@@ -394,13 +401,17 @@ grade-checks``.
    * - register map, software
      - as in 1.1. A commit is confirmed one clk_core cycle later, and closes 5 pclk
        cycles after its write, within the 12 that the interface gives.
+   * - resets
+     - either reset may be asserted and released with or without its clock (section
+       Clocks and resets); release 1.2 needed both clocks running through a reset
    * - RTL for simulation
      - 1.0: rtl/ of release 1.0. 1.1: the patched copy beside the 1.1 views. 1.2: the
        patched copy that ``make grade-views`` writes beside the 1.2 views (rtl/ and the
-       file list mipgen_rtl.f). 1.2 differs from 1.1 only in the confirm count of
+       file list mipgen_rtl.f). It differs from 1.1 in the confirm count of
+       u_cfg_core and in the reset gating of the handshake in u_apb_regs and
        u_cfg_core.
 
-.. list-table:: Clock insertion delay of release 1.2, ps (release-1.2 views and sign-off)
+.. list-table:: Clock insertion delay of mipgen_1250, ps (views and sign-off of run gating-grade-signoff)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -409,21 +420,21 @@ grade-checks``.
      - pclk, view min to max (1.0)
      - mean arrival at clk_core registers (1.0)
    * - SS
-     - 162.9 to 253.3 (175.7 to 260.1)
-     - 64.3 to 78.2 (85.3 to 95.4)
-     - 238.6 (251.3)
+     - 172.7 to 239.7 (175.7 to 260.1)
+     - 65.5 to 80.2 (85.3 to 95.4)
+     - 238.7 (251.3)
    * - TT
-     - 122.5 to 186.5 (130.1 to 193.5)
-     - 48.9 to 57.8 (63.6 to 70.6)
-     - 176.6 (187.2)
+     - 131.6 to 181.4 (130.1 to 193.5)
+     - 49.2 to 59.5 (63.6 to 70.6)
+     - 178.1 (187.2)
    * - FF
-     - 98.7 to 148.7 (104.1 to 156.1)
-     - 39.8 to 46.7 (51.3 to 56.8)
-     - 142.1 (151.2)
+     - 108.3 to 148.2 (104.1 to 156.1)
+     - 39.8 to 48.0 (51.3 to 56.8)
+     - 144.2 (151.2)
 
-The clk_core registers at the west and east ports lie within 6.8 ps of the mean
-arrival at SS (sign-off limit 40 ps at 800 ps; 9.3 ps in ``make grade-checks``, limit
-30 ps).
+The clk_core registers at the west and east ports lie within 8.8 ps of the mean
+arrival at SS (sign-off limit 40 ps at 800 ps; 10.1 ps in ``make grade-checks``,
+limit 30 ps).
 
 
 Eight-lane level mipgen_l8
@@ -588,14 +599,13 @@ unseen at the top. The clk_core port registers lie within 21.3 ps of the mean ar
 Stepping B1, mipgen_l8_b1
 =========================
 
-mipgen_l8_b1, release 1.5, is stepping B1 of the eight-lane block: ECO 2 made in
-metal only on B0's routed layout of release 1.4 (*RIME-MIPGEN specification*, section
-Stepping B1, metal-only ECO 2). It drops in where B0 stood. The cells, fill, clock tree,
-base layers and the metal from V4 up are B0's, held by the frozen table against B0's
-final DEF, and only the signal wiring of eight nets on M1 to M4 differs. The top keeps
-B0's LEF and pins, and times B1 with B1's own views. ``make b1-views`` writes the
-hand-off set into ``build/b1/views`` by the rules of the Views section, and ``make
-b1-views-check`` checks it at SS, TT and FF.
+mipgen_l8_b1 is stepping B1 of the eight-lane block: ECO 2 and the reset gating of the
+handshake (*RIME-MIPGEN specification*, section Stepping B1). Release 1.5 made ECO 2 in
+metal only on B0's layout; the level is now laid out anew on all layers with B0's flow
+and spare plan, and drops in where A0 and B0 stood. The top keeps B0's LEF and pins,
+and times B1 with B1's own views. ``make b1-views`` writes the hand-off set into
+``build/b1/views`` by the rules of the Views section, and ``make b1-views-check``
+checks it at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -604,32 +614,34 @@ b1-views-check`` checks it at SS, TT and FF.
    * - Item
      - Change for the top
    * - outline, pins, power grid, LEF
-     - none. ``make check-lef-b1`` compares B1's abstract with B0's statement by
-       statement: 717 pins, 976 pin shapes and 1,241 obstruction shapes equal. Only
-       the order of the two supply pins differs in the file, because B1's database
-       is read from its DEF.
+     - none. The frozen table holds A0's ports, pins, pin order, outline and M8 and
+       M9, and ``make check-lef-b1`` compares B1's outline, pins, supply pins and
+       open M7 tracks with A0's, as ``make check-lef-b0`` does for B0.
    * - masks
-     - M1, V1, M2, V2, M3, V3 and M4 are cut again (``make b1-masks``). The base
-       layers and every layer from V4 up are B0's.
+     - all, a new layout
    * - register map, software
      - format code 3 is RGBX8 UNORM, processed as RGBA8 UNORM with its fourth byte
        filtered as alpha, and ERROR.FORMAT is never set. ID at 0x014 reads
-       0x4D470101 (metal revision 0x01). See below.
+       0x4D470200 (layer revision 0x02, metal revision 0x00). See below.
+   * - resets
+     - either reset may be asserted and released with or without its clock (section
+       Clocks and resets)
    * - Liberty, SDC, SPEF, netlist, GDS
      - new, written from B1's layout by the same rules as B0's, both modes at SS, TT
        and FF
    * - clock tree
-     - B0's, held by the frozen table. The top keeps B0's balance.
+     - new. Its mean clk_core arrival is held within 10 ps of A0's at SS, TT and FF
+       (``make b1-checks``), so the top keeps its balance.
    * - spares
-     - four spares of cluster 3_6 and the opposite tie of metal-revision bit 0 are
-       used. ``mipgen_spares.txt`` marks each used cell with its role, and lists the
-       others as free.
+     - B0's plan, 72 clusters of 15 cells (1,080 cells), none used.
+       ``mipgen_spares.txt`` lists them.
    * - scan
-     - as B0, chain by chain and flop by flop
+     - 17 chains as in B0, stitched anew by placement
    * - RTL for simulation
      - the patched copy that ``make b1-views`` writes beside the views. It differs
        from B0's in tile_in's admission and format error, in keep attributes on the
-       format-error pulse registers, and in the metal revision.
+       format-error pulse registers, in the ID and in the reset gating of the
+       handshake.
 
 Software sees B1 through code 3. A code-3 tile on A0 or B0 is a format error, is
 consumed and writes nothing, and turns off its target's cross-tile levels until the

@@ -430,11 +430,11 @@ at L = 8 is given under Lane count.
 Throughput
 ==========
 
-At L = 4, with tile_tvalid and mip_tready held high and the block configured,
-tile_tready is high in every second cycle. It is low in the cycle after every accepted
-transfer, which includes the first beat of a tile and the beats that are discarded
-after a missing tile_tlast, and high again in the cycle after that. A tile therefore
-takes 256 cycles back to back, and the input carries 18 GB/s. At L = 8 tile_tready
+At L = 4 tile_tready is low in the cycle after every accepted transfer, which
+includes the first beat of a tile and the beats that are discarded after a missing
+tile_tlast. With tile_tvalid and mip_tready held high and the block configured, it is
+high again in the cycle after that, so it is high in every second cycle. A tile
+therefore takes 256 cycles back to back, and the input carries 18 GB/s. At L = 8 tile_tready
 stays high in every cycle under the same conditions, a tile takes 128 cycles back to
 back, and the input carries 36 GB/s.
 
@@ -484,7 +484,8 @@ aligned. Bits not listed read 0 and ignore writes.
      - see text
      - [0] COMMIT_OPEN, the same as CTRL.COMMIT. [1] CONFIGURED, the core has
        confirmed a commit since its last reset. [2] CORE_RESET, the core is held in
-       reset. [3] AUTO_COMMIT, the open commit was requested by the core.
+       reset. [3] AUTO_COMMIT, the open commit was requested by the core (0 while no
+       commit is open).
    * - 0x008
      - ERROR
      - RW1C
@@ -500,7 +501,7 @@ aligned. Bits not listed read 0 and ignore writes.
      - BEAT_COUNT
      - RO
      - 0 at core reset
-     - [31:0] beats accepted since the core reset, wrapping
+     - [31:0] beats that have left the west slice since the core reset, wrapping
    * - 0x014
      - ID
      - RO
@@ -519,7 +520,8 @@ GAMMA set makes the target's RGBA8 sRGB tiles filter in gamma space, as RGBA8 UN
 software that wrote 1 there now changes the filtering of its sRGB tiles.
 
 ID names the part and its stepping and is not changed by any reset. A stepping made
-in metal only raises the metal revision. The levels before stepping B0 do not decode
+in metal only raises the metal revision. A stepping laid out anew on all layers raises
+the layer revision and sets the metal revision to 0. The levels before stepping B0 do not decode
 0x014, so a read there ends with apb_pslverr and read data 0.
 
 .. list-table:: ID by level
@@ -539,19 +541,23 @@ in metal only raises the metal revision. The levels before stepping B0 do not de
      - B0
      - 0x4D470100 (layer revision 0x01, metal revision 0x00)
    * - mipgen_l8_b1
-     - B1
-     - 0x4D470101 (layer revision 0x01, metal revision 0x01)
+     - B1 with the reset gating of the handshake, on all layers
+     - 0x4D470200 (layer revision 0x02, metal revision 0x00)
 
 STATUS[1] and STATUS[2] follow the core through a two-flop synchronizer and are not
 reset by presetn. CTRL.COMMIT, STATUS[0] and STATUS[3] read 0 after an APB reset,
 except that CTRL.COMMIT and COMMIT_OPEN stay 1 while an acknowledge from before the
 reset is still high.
 
-TILE_COUNT counts every admitted tile, error tiles included. BEAT_COUNT counts every
-accepted beat, including beats that are discarded after a missing tile_tlast. Both
-cross to pclk in Gray code, so a read returns a value that the counter held a few
-cycles earlier, never a mixture of two values. With the tile stream idle for 4 pclk
-cycles the value read is exact. Neither counter is changed by presetn.
+TILE_COUNT counts every admitted tile, error tiles included. BEAT_COUNT counts beats
+as they leave the west slice, including beats that are discarded after a missing
+tile_tlast. The one or two beats of a tile that waits in the slice for its staging
+memory are therefore counted when the tile is admitted, not when they are accepted.
+Both counters cross to pclk in Gray code, so a read returns a value that the counter
+held a few cycles earlier. A core reset clears every bit of a counter at one clock
+edge, so a read that meets a core reset can return any value. The value read is exact
+when the tile stream has been idle for the 4 pclk cycles before the read's setup cycle
+and no tile waits for a staging memory. Neither counter is changed by presetn.
 
 .. list-table:: Transfers that complete with apb_pslverr
    :header-rows: 1
@@ -626,17 +632,20 @@ running, a commit closes no later than 12 pclk cycles after the write that opene
 
 The new set applies to every tile whose first beat is accepted after the commit has
 closed. A tile whose first beat was accepted earlier uses either set. With mip_tready
-held high, a tile whose first beat was accepted before the write that opened the commit
-completed uses the old set, unless the tile before it ended early at tile_tlast, which
+held high, a tile whose first beat was accepted at least two clk_core cycles before the
+write that opened the commit completed uses the old set, unless the tile before it ended early at tile_tlast, which
 can hold its admission (see Throughput). Every tile uses one set for all of its levels,
 because the enable, last level and GAMMA are copied into the tile's record when the
 tile is admitted.
 
 The old-set rule rests on the time from req's rise at the core to the new set. req
-rises at the pclk edge that ends the write's setup cycle, and the write completes
-5 ns later, at the end of its second access cycle. The core counts its confirmation in
-clk_core cycles from the first edge of req's synchronizer, and the count depends on the
-period.
+rises at the pclk edge that ends the write's first access cycle, and the write
+completes 5 ns later, at the end of its second access cycle. The core counts its
+confirmation in clk_core cycles from the first edge of req's synchronizer, and the
+count depends on the period. A tile takes the set that is active when it is admitted,
+and its first beat can wait in the west slice for up to three clk_core edges after it
+is accepted, because at L = 4 both slice registers stay full while tile_tvalid is
+high.
 
 .. list-table::
    :header-rows: 1
@@ -654,10 +663,14 @@ period.
      - 7 edges
      - 5.6 ns
 
-Both lie after the write completes. Six edges at 800 ps would be 4.8 ns, and a tile
-taken at the last edge before the write completed would get the new set. The extra
-cycle leaves a commit well inside its 12 pclk cycles: at 800 ps a commit closes 5 pclk
-cycles after its write.
+Both lie after the write completes. A tile admitted at or before the edge on which the
+new set lands copies the old set. A first beat accepted at least two clk_core cycles
+before the write completes was accepted less than 5 ns minus two periods after req
+rose, which is no later than the third edge after the first synchronizer edge at
+889 ps and the fourth at 800 ps. Three edges in the west slice then bring its
+admission no later than the edge on which the new set lands. Six edges at 800 ps would
+land the new set one edge before that admission. The extra cycle leaves a commit well
+inside its 12 pclk cycles: at 800 ps a commit closes 5 pclk cycles after its write.
 
 The core also requests a commit by itself. Its request is a core flop that is 0 while
 the core is in reset, rises in the first cycle after the core reset ends, and clears
@@ -678,6 +691,11 @@ bring-up is as follows:
 3. Release rst_core_n. The core requests a commit, which copies the programmed values,
    and tile_tready rises no later than 12 pclk cycles after rst_core_n rises.
 
+On mipgen_1250 and mipgen_l8_b1 steps 1 and 2 hold whether or not clk_core runs, and
+STATUS reads 0x4 in them (see Resets for the earlier levels). With both clocks
+running, the automatic commit closes no later than 16 pclk cycles after the later of
+rst_core_n and presetn rises.
+
 When both resets are released together, the automatic commit carries the register
 defaults (every target enabled with all levels and GAMMA 0). Writes to TARGET_t made
 while that commit is open are refused, so software that changes the setting then waits
@@ -687,7 +705,8 @@ A COMMIT written while the core is held in reset stays open until the core leave
 reset, and is then completed by the core. Writes to TARGET_t in that time are refused.
 
 Tiles are accepted only after a commit, so after a core reset the tile stream waits
-for pclk to run and for presetn to be released.
+for pclk to run and for presetn to be released (on mipgen_1250 and mipgen_l8_b1; see
+Resets for the earlier levels).
 
 
 Errors and tile order
@@ -751,8 +770,11 @@ as a format error and wrote nothing for it. From B1 on, its pyramid is written, 
 no longer turns off its target's cross-tile levels.
 
 An error is visible in ERROR no later than 16 pclk cycles after the beat at which it
-is found. Every error sets its bit, even when errors of one class follow on
-consecutive cycles, except near an APB reset as given under Resets.
+is found. A beat is checked as it leaves the west slice, so for a beat that waits there
+for its tile's staging memory the bound counts from the tile's admission. Every error
+sets its bit, even when errors of one class follow on consecutive cycles, except near
+an APB reset as given under Resets, or when it is found within 48 clk_core cycles
+before rst_core_n falls.
 
 
 Resets
@@ -782,11 +804,28 @@ directly.
    * - apb_pready
      - pclk
      - rst_sync_n and rst_n of pclk
+   * - commit request into clk_core (mipgen_1250, mipgen_l8_b1)
+     - pclk
+     - rst_sync_n and rst_n of pclk
+   * - acknowledge, the core's own request and CONFIGURED into pclk (mipgen_1250,
+       mipgen_l8_b1)
+     - clk_core
+     - rst_sync_n and rst_n of clk_core
 
-The gating by rst_sync_n makes these ports fall as soon as the port reset is asserted,
-with or without a running clock. The gating by rst_n keeps them low after release
-until the logic behind them has left reset. No port accepts or offers a transfer
-while the logic behind it is in reset.
+The gating by rst_sync_n makes these signals fall as soon as the port reset is
+asserted, with or without a running clock. The gating by rst_n keeps them low after
+release until the logic behind them has left reset. No port accepts or offers a
+transfer while the logic behind it is in reset, and on mipgen_1250 and mipgen_l8_b1 the
+other domain sees no commit request, acknowledge or CONFIGURED from a domain whose port
+reset is asserted. The tile and beat counters and the error levels are not gated: they
+are cleared by rst_n, and while the core is held in reset without clk_core they keep
+their last values.
+
+The earlier levels (mipgen, mipgen_eco1, mipgen_l8, mipgen_l8_b0) lack the gating of
+the handshake. There a domain held in reset without its clock drives the other domain
+with its power-up or earlier state: with pclk stopped the core can confirm a commit of
+the registers' power-up values and accept tiles, and with clk_core stopped STATUS can
+read a commit open and writes to TARGET_t can be refused.
 
 A core reset alone (rst_core_n low, presetn high) does the following:
 
@@ -818,8 +857,8 @@ An APB reset alone (presetn low, rst_core_n high) does the following:
 In the first cycle after a reset ends, a port that belongs to that domain behaves as
 follows. A tile beat presented on tile_tvalid is held (tile_tready low) until the
 commit described under Start-up has been confirmed, and is then accepted. mip_tvalid
-stays low until a new tile has been processed. An APB transfer whose setup cycle falls
-in the first pclk cycle after presetn rises is held with apb_pready low until rst_n
+stays low until a new tile has been processed. An APB transfer whose setup cycle ends
+at the first or second rising edge of pclk after presetn rises is held with apb_pready low until rst_n
 of pclk is high, and then completes normally with its outcome as in Registers. It
 completes no later than the seventh rising edge of pclk after presetn rises.
 
@@ -857,9 +896,11 @@ Concurrent requests
    * - COMMIT write in the cycle in which the core's request opens a commit
      - One commit opens, and AUTO_COMMIT reads 0.
    * - error in the cycle in which software clears its ERROR bit
-     - The bit stays set.
+     - An error found in the pclk cycle at whose end the clearing write takes effect,
+       or later, keeps its bit set.
    * - counter read while the counter changes
-     - The old or the new value is returned.
+     - The old or the new value is returned. A read that meets a core reset can
+       return any value (see Registers).
    * - error tile among tiles that build a cross-tile block
      - The error tile adds nothing to the sums, and its target's cross-tile levels
        stay off until its next error-free (0,0). No texel of level 6 or above is sent

@@ -358,24 +358,32 @@ A commit is a four-phase handshake. req is synchronized into clk_core, and the c
 captures all target registers when it sees req rise. It confirms the capture only if
 req is still high four cycles later, because an APB reset drops req and the registers
 on the same pclk edge, and four cycles cover the two-flop synchronizer and the edge
-uncertainty. The confirmation then comes at least 5.33 ns after req rises, on the
-seventh clk_core edge, so it follows the completion of the APB write that raised req
-(one pclk period, 5 ns, after req rises), and a tile accepted before that completion
-keeps the old set. With three cycles the confirmation could come 4.45 ns after req
-rose, and a tile accepted up to 0.55 ns before the write completed took the new set. The target registers do not change while req is high. A confirmed capture
+uncertainty. The new set then lands at least 5.33 ns after req rises, on the sixth
+clk_core edge after the first synchronizer edge, after the completion of the APB write
+that raised req (one pclk period, 5 ns, after req rises). A tile copies the active set
+when it is admitted, and its first beat can wait in the west slice for up to three
+edges after it is accepted. A first beat accepted at least two clk_core cycles before
+the write completes is accepted no later than the third edge after the first
+synchronizer edge, so its tile is admitted no later than the edge on which the new set
+lands and keeps the old set. With three cycles the new set would land one edge
+earlier, and such a tile could take it. The target registers do not change while req
+is high. A confirmed capture
 becomes the active set for tiles admitted afterwards, sets the configured flag, and
 raises ack, which is synchronized back.
 
-The automatic commit request is a core flop that is 0 while the core is in reset,
-rises in the first cycle after release and clears when a commit is confirmed. It
-crosses to pclk as a level. Because it is 0 in reset, a core held in reset opens no
-commit, and software can program the target registers during bring-up. tile_tready
-stays low until the configured flag is set.
+The automatic commit request is a core flop that rises in the first cycle after
+release and clears when a commit is confirmed. It crosses to pclk as a level. In
+mipgen_1250 and mipgen_l8_b1 it is gated where it leaves the core by the core's
+rst_sync_n and rst_n, as ack and the configured flag are, and is therefore 0 while
+the core is in reset, with or without clk_core. A core held in reset opens no commit,
+and software can program the target registers during bring-up. tile_tready stays low
+until the configured flag is set.
 
 Status holds sticky error bits, tile and beat counters, and commit and reset state.
 The counters cross to pclk in Gray code. A pclk edge may sample a Gray bus at any
 time, and it reads a valid value as long as at most one bit is in flight, so the
-crossing's delay spread is bounded to one clk_core period.
+crossing's delay spread is bounded to one clk_core period. A core reset clears every
+bit at one edge, so a read that meets it can return any value.
 
 Each error class crosses to pclk as a level, not as a toggle. The core collects the
 errors of a class over a window of 32 clk_core cycles, raises the level for the first
@@ -426,16 +434,18 @@ multicycle or false path lies inside one clock.
      - Kind
    * - commit req
      - pclk to clk_core
-     - two-flop synchronizer
+     - two-flop synchronizer, gated by the APB reset state in mipgen_1250 and
+       mipgen_l8_b1
    * - target registers
      - pclk to clk_core
      - held while req is high, captured on the synchronized rise
-   * - ack
+   * - ack, automatic commit request, configured
+     - clk_core to pclk
+     - two-flop synchronizer each, gated by the core's reset state in mipgen_1250
+       and mipgen_l8_b1
+   * - core in reset
      - clk_core to pclk
      - two-flop synchronizer
-   * - automatic commit request, configured, core in reset
-     - clk_core to pclk
-     - two-flop synchronizer each
    * - error levels, 3 bits
      - clk_core to pclk
      - two-flop synchronizer, level high for 16 of every 32 cycles
@@ -452,6 +462,28 @@ reset could clear the target registers one pclk edge before req and the core cou
 confirm a capture of cleared registers. The ports are gated by both rst_sync_n and
 rst_n, so they close at once on assertion and open only after the logic behind them
 has left reset. In test mode both rst_sync_n and rst_n follow the port reset.
+
+In mipgen_1250 and mipgen_l8_b1 the handshake levels are gated the same way where
+they leave their domain (crossing/rtl.patch): req by rst_sync_n and rst_n of pclk,
+and ack, the automatic request and the configured flag by those of clk_core. Their
+flops are cleared only at clock edges, so with its clock stopped a domain in reset
+would otherwise keep sending their power-up or earlier values, and the other domain
+would act on them, as it does in the earlier levels. With the gating, a domain whose
+port reset is asserted sends no commit request, acknowledge or configured flag,
+whether or not its clock runs. On an APB reset req falls at once, two pclk edges before the
+target registers are cleared, so the core never captures cleared registers. The rst_n
+term covers the first cycles after a release without a clock, in which the flops can
+still hold their power-up values.
+
+The core_reset and apb_reset runs of the testbench start with power-ups in which one
+clock does not run, and apb_reset also resets the APB side with pclk stopped and a
+commit open. The signed-off bench starts every register at 0, so ``make
+crossing-powerup`` runs those two runs from all ones in the simulator, and ``make
+crossing-powerup-unmended`` and ``make crossing-bench-unmended`` show them failing
+without the gating. The rst_n term matters only in the cycle after a release without a
+clock, which those runs do not reach for the acknowledge; ``make
+crossing-survivor-ack`` runs a case for it (tests/cases/crossing_ack_case.patch), and
+``make crossing-survivor-ack-mutant`` shows that case failing without the term.
 
 Every flop other than those of the synchronizers resets synchronously, because ASAP7
 has no scan flop with an asynchronous reset. Clock gates are the ICG cell behind
@@ -987,11 +1019,13 @@ its own.
 Sources and build
 -----------------
 
-The level's sources are the released ones with ECO 1's patches and then the level's
-own (grade1250/rtl.patch, grade1250/tb.patch), copied into build/grade1250/src. Its
-design description, constraints, layout settings and hooks are in grade1250/, and its
-synthesis and layout write into build/grade1250 only, so releases 1.0 and 1.1 rebuild
-from their own sources unchanged. The functional constraints are mipgen's with the
+The level's sources are the released ones with ECO 1's patches, then the level's own
+(grade1250/rtl.patch, grade1250/tb.patch), then the reset gating of the handshake and
+its bench cases (crossing/rtl.patch, crossing/tb.patch), copied into
+build/grade1250/src. Its design description, constraints, layout settings and hooks
+are in grade1250/, and its synthesis and layout write into build/grade1250 only, so
+releases 1.0 and 1.1 rebuild from their own sources unchanged. Release 1.2 was laid
+out without the reset gating, and rebuilds at commit b9142fd. The functional constraints are mipgen's with the
 800 ps period; the shift constraints are mipgen's own.
 
 Clock and budgets
@@ -1056,18 +1090,19 @@ SRAMs, over the core) is held at or below 62%.
      - mipgen_1250 at 800 ps
    * - synthesized cells
      - 55,222
-     - 55,433 (+0.4%)
+     - 55,538 (+0.6%)
    * - scan netlist cell area
      - 9,406.8 um2
-     - 9,436.9 um2 (+0.3%)
+     - 9,442.1 um2 (+0.4%)
    * - utilization, plan's definition
      - 53.98%
-     - 54.08%
+     - 54.10%
    * - placed and routed cell area with SRAMs
      - 17,588 um2
-     - 17,744 um2 (+0.9%)
+     - 17,678 um2 (+0.5%)
 
-The 62% cap left room for 26% more cell area. Synthesis at the real period used 0.3%.
+The mipgen_1250 column is the layout with the reset gating (run gating-grade-signoff).
+The 62% cap left room for 26% more cell area. Synthesis at the real period used 0.4%.
 
 Where the time came from
 ------------------------
@@ -1079,8 +1114,9 @@ tree steered away from the loops and the encode lanes, SLVT on critical paths,
 placement of the datapaths by their flow, and RTL last. The first fix closed the level:
 synthesized and repaired at 800 ps from the start, every path class met the period
 with the flow's own tree (runs/grade1250_closure.rst). Repair aims 20 ps past the
-period and 15 ps past the hold limit, which gave the routed block 33.7 ps of setup
-slack at SS where repair to the limit gave 22.0 ps. A buffer ahead of each encode
+period and 15 ps past the hold limit, which gave release 1.2's routed block 33.7 ps
+of setup slack at SS where repair to the limit gave 22.0 ps, and the layout with the
+reset gating 29.6 ps. A buffer ahead of each encode
 lane's last clock gate, as useful skew for the worst class, gained nothing after repair
 and was not kept. The running sums stay single-cycle loops with no exception.
 
@@ -1101,34 +1137,34 @@ Expected and measured figures
 
    * - Figure
      - Expected by the plan
-     - Measured (release-1.2 and its checks)
+     - Measured (run gating-grade-signoff and its checks)
    * - worst setup path at SS
      - encode lane, 39 ps to find
-     - encode lane, +33.7 ps
+     - encode lane, +29.6 ps
    * - level-4 running-sum loop
      - -10 ps on the 1.0 layout
-     - +90.9 ps
+     - +76.2 ps
    * - level-5 running-sum loop
      - +3 ps on the 1.0 layout
-     - +75.2 ps
+     - +86.2 ps
    * - core reset's delay flop to mip_tvalid
      - loses the full 89 ps
-     - +104.8 ps at SS, with the 445 ps budget counted from the mean arrival
+     - +84.7 ps at SS, with the 445 ps budget counted from the mean arrival
    * - mean clk_core arrival at SS
      - at or below 251.3 ps
-     - 238.6 ps (TT 176.6 ps, FF 142.1 ps)
+     - 238.7 ps (TT 178.1 ps, FF 144.2 ps)
    * - utilization
      - at most 62%, about 26% more cell area allowed
-     - 54.08% at the first synthesis
+     - 54.10%
    * - SLVT share
      - at most 35%, from 2% in 1.1
-     - 2.96%
+     - 2.99%
    * - power on the workload at TT
      - reported against 1.1's 68.68 mW
-     - 73.60 mW, 1.14 mW of it leakage
+     - 73.64 mW, 1.14 mW of it leakage
    * - static IR drop
      - at most 2% per rail
-     - VDD 0.59%, VSS 0.72%
+     - VDD 0.58%, VSS 0.59%
 
 
 Eight-lane level
@@ -1384,348 +1420,86 @@ goal with the reason. A real violation on V4 or above needs a named frozen excep
 and its layers join the masks cut again.
 
 ECO 2 was first made this way on a copy of B0 as a trial (``make b0-eco2``,
-``runs/b0_eco2_trial.rst``), and is released as stepping B1 (section Stepping B1,
-metal-only ECO 2).
+``runs/b0_eco2_trial.rst``), and was released in metal only as stepping B1 in release
+1.5 (section Stepping B1).
 
 
-Stepping B1, metal-only ECO 2
-=============================
+Stepping B1
+===========
 
-Stepping B1, the level mipgen_l8_b1, release 1.5, is ECO 2 made in metal only on
-B0's routed layout of release 1.4. Format code 3, reserved since release 1.0 and a
+Stepping B1, the level mipgen_l8_b1, is ECO 2 with the reset gating of the handshake
+(section Clocks, resets and modes). Format code 3, reserved since release 1.0 and a
 format error up to B0, becomes RGBX8 UNORM. A code-3 tile is processed as an RGBA8
 UNORM tile, with its fourth byte filtered as alpha, whatever the GAMMA bit of its
-target, and ERROR.FORMAT is no longer set. ID reads 0x4D470101, with metal revision
-0x01. The view from the ports and registers, including a code-3 tile that has a tlast
-or order error, is given in *RIME-MIPGEN interface* (sections Texel formats, Errors
-and tile order, and Registers).
+target, and ERROR.FORMAT is no longer set. The view from the ports and registers,
+including a code-3 tile that has a tlast or order error, is given in *RIME-MIPGEN
+interface* (sections Texel formats, Errors and tile order, Registers and Resets).
 
-B1 keeps B0's cells in their places, fill included, its base layers and its metal
-from V4 up. It therefore takes B0's abstract and pins, and only the masks of M1 to M4
-and their vias are cut again. Its timing views are its own.
+Release 1.5 made ECO 2 in metal only on B0's routed layout, with ID 0x4D470101. The
+reset gating adds four gates on nets of both clock domains, and B1 is now laid out
+anew on all layers with B0's flow, settings, spare plan and hooks, so that it is
+timed, checked and signed off as a whole, as mipgen_1250 is. ID therefore
+reads 0x4D470200, layer revision 0x02 and metal revision 0x00. B1 keeps A0's outline,
+pins, pin order, power grid and open M7 tracks, and with them B0's abstract, so it
+stays a drop-in for A0 and B0 at the top. Its cells, clock tree, signal wiring and
+timing views are its own.
 
 Sources and build
 -----------------
 
 The level's sources are release 1.4's (the patch chain through b0/tb_id.patch) with
 the level's own patches after them, copied into build/b1/src by ``make b1-src``.
-b1/rtl.patch is the RTL that the metal change realizes. In tile_in, admit_format is 0
-for code 3 as it is for an sRGB tile with GAMMA set, format_error is tied low, and
-apb_regs takes METAL_REVISION 8'h01. The format-error pulse registers (error_pulse_q
-of tile_in and of cfg_core) carry a keep attribute. The change leaves them constant,
-but B0's layout still holds them, and the reference synthesis must hold them too for
-equivalence to pair them. b1/model.patch and b1/tb.patch adapt the model and the
-testbench (section Verification of B1).
+b1/rtl.patch is ECO 2's RTL. In tile_in, admit_format is 0 for code 3 as it is for an
+sRGB tile with GAMMA set, and format_error is tied low. The format-error pulse
+registers (error_pulse_q of tile_in and of cfg_core) carry a keep attribute, as in
+release 1.5, so that the level's netlist keeps the registers that B0 has.
+b1/model.patch and b1/tb.patch adapt the model and the testbench. crossing/id.patch
+sets the ID's layer revision to 0x02 and its metal revision to 0x00, in the RTL and in
+the bench, and crossing/rtl.patch and crossing/tb.patch add the reset gating and its
+cases, as for mipgen_1250.
 
-``make b1-synth`` synthesizes the patched RTL into build/b1/synth as the reference for
-equivalence. The design description is b1/mipgen_l8_b1.json, the layout uses B0's
-configuration and constraints, and the sign-off configuration is
-signoff/mipgen_l8_b1.toml. ``make b1-finish`` writes the layout in build/b1/flow, one
-stage at a time, into results/asap7/mipgen/base:
+``make b1-synth`` synthesizes the patched RTL into build/b1/synth, and ``make
+b1-finish`` lays it out in build/b1/flow with layout/b1.mk, which includes B0's
+configuration (b0/config.mk) and changes two of its settings (section Checks of B1's
+layout), and with B0's constraints. The design description is
+b1/mipgen_l8_b1.json and the sign-off configuration signoff/mipgen_l8_b1.toml, whose
+frozen table holds A0's ports, pins, pin order, outline and M8 and M9 as B0's does.
 
-.. list-table:: Stages of B1's layout
-   :header-rows: 1
-   :widths: 22 22 56
-
-   * - Stage
-     - Result
-     - Work
-   * - start
-     - eco2_0_start.def
-     - B0's final DEF, copied after ``make check-release-1.4`` has passed
-   * - edit
-     - eco2_1_edit.def
-     - b1/edit.tcl connects the spares, moves the loads and swaps the revision tie,
-       and writes its records
-   * - prune
-     - eco2_1_pruned.def
-     - ``scripts/def_splice.py prune`` cuts the branches to pins that an extended net
-       gave up
-   * - scratch route
-     - eco2_2_scratch.def
-     - b1/route.tcl routes the changed nets with every other net held
-   * - splice
-     - 6_final.def
-     - ``scripts/def_splice.py splice`` replaces the changed nets' statements in
-       eco2_0_start.def
-   * - netlist and database
-     - 6_final.v, 6_final.odb
-     - b1/netlist.tcl, from the spliced DEF
-   * - stream-out
-     - 6_final.gds
-     - the stock flow's merge of the spliced DEF
-
-``make b1-layout`` adds the rule check and the chain comparison described under Checks
-of B1's layout.
-
-Realization
------------
-
-head_format is head_q[272:271] of tile_in, held in u_tile_in.head_q[272] and
-u_tile_in.head_q[271]. These scan flops have QN outputs only, so their nets
-(_002836_ and _002835_) carry the complement of each bit. Every functional load of the
-two bits receives the remapped bits h1' = h1 & ~h0 and h0' = h0 & ~h1. Code 3 then
-reaches the logic as code 0, the old format-error logic reads 0, and codes 0 to 2
-pass unchanged, so gamma_unorm keeps its meaning. With n = ~h on the QN nets, the
-complements of the remapped bits are ~h1' = NAND2(INV(n1), n0) and
-~h0' = NAND2(INV(n0), n1).
-
-The edit takes for each gate the free spare of its type nearest to the placed cells
-that the gate joins. All four come from the grid cluster at row 3, column 6, 5.2 to
-7.6 um from the logic (Manhattan distance between cell centres).
-
-.. list-table:: Cells used by ECO 2
-   :header-rows: 1
-   :widths: 30 14 26 30
-
-   * - Cell
-     - Master
-     - Function
-     - Joins
-   * - spare_3_6_inv_x2
-     - INVx2
-     - h1
-     - head_q[272]
-   * - spare_3_6_inv_x4
-     - INVx4
-     - h0
-     - head_q[271]
-   * - spare_3_6_nand2_x1
-     - NAND2x1
-     - ~h1'
-     - head_q[271], hold4054
-   * - spare_3_6_nand2_x2
-     - NAND2x2
-     - ~h0'
-     - head_q[272], _079364_
-   * - metal_revision_0_opposite
-     - TIEHIx1
-     - metal revision bit 0
-     - its TIELO, beside it
-
-Each head_format bit has one functional load and one scan load. The functional load of
-h1 is hold4054.A, a hold buffer in front of the logic, and that of h0 is _079364_.A, an
-inverter. Both move to the NAND2 outputs. The scan load (an SI pin, or a hold buffer
-whose fanout is all scan) keeps its old net, so the chains stay B0's flop by flop. The
-equivalence checker holds scan_en at 0 and cannot see a broken chain, which is why the
-chains are compared separately.
-
-Metal-revision bit 0 moves from its TIELO (u_apb_regs.g_metal_revision[0].u_bit.g_low.u_tie)
-to the TIEHI placed beside it (metal_revision_0_opposite). The TIELO stays in place
-with its output open, as do the other old drivers. No timing repair was needed, and
-no spare buffer is used.
-
-.. list-table:: Nets changed by the edit (b1/nets.txt)
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Net
-     - Change
-   * - _002836_ (QN of head_q[272])
-     - loses hold4054.A, gains the inputs of two spares
-   * - _002835_ (QN of head_q[271])
-     - loses _079364_.A, gains the inputs of two spares
-   * - eco2_head_format_1, eco2_head_format_0
-     - new, from the inverter outputs to the NAND2 inputs
-   * - eco2_admit_bit_1_n, eco2_admit_bit_0_n
-     - new, from the NAND2 outputs to hold4054.A and _079364_.A
-   * - spare_3_6_lo
-     - the cluster's tie net, loses the inputs of the four spares
-   * - _025701_ (metal-revision bit 0)
-     - driven by metal_revision_0_opposite in place of its TIELO
-
-The edit fails unless the nets that it touches are exactly these eight. Its record
-eco2_cells.txt lists each cell whose connections change, eight in B1 (the four
-spares, the loads _079364_ and hold4054, and the two ties of bit 0). The edit also
-fails unless the two ties of bit 0 are the only cells that gain a first connection or
-lose a last one. eco2_spares.txt gives each cell used with its place, role and
-distance to the cells it joins.
-
-Routing and splice
-------------------
-
-b1/route.tcl reads eco2_1_pruned.def and turns every other net into special wiring,
-shape by shape. FIXED regular wiring is not enough, because the router still reroutes
-it. The changed nets are then routed on M2 to M4. The splice copies B0's DEF and
-replaces only the statements of the changed nets. It refuses a scratch DEF whose
-cells, pins or vias differ from B0's, in which a net outside the list has other
-connections, or in which a listed net has new wiring above M4. It checks only new
-wiring.
-
-A changed net whose wiring in B0 reaches V4 or above is extended rather than rerouted.
-It keeps every shape from V4 up, loses only its cut branches below V4, and gains new
-branches on M1 to M4 to the pins that it gained. In B1 none of the eight nets reaches
-V4, so all eight were routed anew.
-
-``make b1-eco-selftest`` makes the change again with M3 as the top layer, so that the
-nets that reach M4 are extended, and that result must pass the rule check as B0 does.
-It then shows each refusal on a faulty copy.
-
-.. list-table:: Self-test of the edit, route and splice
-   :header-rows: 1
-   :widths: 20 45 35
-
-   * - Case
-     - Faulty copy
-     - Refused by
-   * - raised
-     - the changed nets' wiring raised to M5
-     - the splice, layer outside M1 to M4
-   * - held_rewired
-     - a held net with a connection lost
-     - the splice, unlisted net with changed connections
-   * - cell_moved
-     - one cell moved
-     - the splice, header differs
-   * - pin_missed
-     - a kept pin that the kept wiring misses
-     - the prune, wiring does not reach its pin
-   * - drc_more
-     - one rule-check marker more than B0
-     - the rule-check comparison
-   * - scan_moved
-     - a scan input moved to a new net
-     - the chain check, chain forks or stops
-
-Frozen table and goals
-----------------------
-
-signoff/mipgen_l8_b1.toml holds, against B0's final DEF, the ports, pins, pin order,
-outline, clock tree and base layers (the same cells in the same places, fill
-included), and V4 and M5 to M9 with the vias between them.
-
-.. list-table:: Goals of B1's sign-off
-   :header-rows: 1
-   :widths: 22 12 66
-
-   * - Figure
-     - Goal
-     - Reason
-   * - cells_moved
-     - 0
-     - a metal-only change
-   * - cells_resized
-     - 0
-     - a metal-only change
-   * - cells_added
-     - 1
-     - The frozen check counts cells in the netlists that it writes, in which B0's
-       opposite ties have no connection. The swap of bit 0 therefore reads as its
-       TIEHI added and its TIELO removed, while base_layers finds both in place.
-   * - cells_removed
-     - 1
-     - as cells_added
-   * - nets_rerouted
-     - at most 8
-     - the nets of b1/nets.txt
-
-No frozen exception is named for the ties. The swap changes no kept item, and an
-exception whose name matches nothing fails the frozen check.
+The scripts of release 1.5's metal-only change (tools/b1_eco.mk, tools/b1_checks.mk,
+b1/checks.mk, b1/edit.tcl, b1/route.tcl, b1/netlist.tcl, b1/drc.tcl, b1/paths.tcl,
+b1/nets.txt and scripts/def_splice.py) stay in the tree outside the build. They run at
+commit b9142fd, where ``make b1-finish`` rebuilds release 1.5, and runs/b1_change.rst
+records that change.
 
 Checks of B1's layout
 ---------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 24 32 24
-
-   * - Check
-     - Target
-     - Passes when
-     - B1
-   * - scan chains
-     - ``make b1-chains``
-     - the chains of 6_final.v equal B0's flop by flop, in order and polarity
-     - 17 chains equal
-   * - rule check in the changed box
-     - ``make b1-drc``
-     - openroad's rule check finds no marker on B1 that it does not find on B0
-     - the same markers as on B0, none new
-   * - spares
-     - ``make b1-check-spares-used``
-     - the rules below
-     - farthest point 20.5 um from an unused INV or NAND2 (near cluster 3_6), the
-       other types as on B0
-   * - metal revision
-     - ``make b1-check-metal-revision``
-     - the ties give the RTL's metal revision
-     - 0x01, bit 0 from its opposite TIEHI, the TIELO beside it open
-
-B0's final DEF carries 40 markers of openroad's rule check in the changed box, whose
-cause is recorded in ``runs/b0_markers.rst``.
-
-The spare check takes the list of used spares from the edit's record. A used spare
-must have every pin on a net of the logic. Every other spare is held to B0's rules
-(inputs on the cluster's ties, outputs open), and the reach of the unused spares of
-each type is bounded by 1.25 times the 21 um pitch, 26.25 um. A type that a cluster
-lost is served by the next cluster, as from a grid point left out, so the bound takes
-over one pitch the same quarter that B0's bound of 18.56 um takes over the grid's
-half diagonal.
-
-``make b1-checks`` runs the eight-lane level's project checks and the floorplan check
-on B1's final layout, then the spare, tie and arrival checks. The arrival check and
-the check of the port registers against the mean arrival are B0's, unchanged.
-``make b1-checks-selftest`` shows the spare check failing on a list that leaves out a
-used spare, and the tie check failing on B0's layout against B1's RTL.
-
-Masks cut again
----------------
-
-``make b1-masks`` compares B1's GDS with B0's layer by layer
-(``scripts/compare_gds_layers.py``) and fails on a change outside M1, V1, M2, V2, M3,
-V3 and M4. A layer counts as changed when a shape on it differs in any cell, or when
-an instance is added to or removed from a cell that holds shapes on it.
-
-.. list-table:: Layers of B1's GDS against B0's
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   * - Layer
-     - Shapes added
-     - Shapes removed
-     - Note
-   * - M1
-     - 0
-     - 0
-     - changed through 35 instances of the router's V1 via cells, added or removed,
-       whose cell holds an M1 pad
-   * - M2
-     - 24
-     - 27
-     -
-   * - M3
-     - 31
-     - 13
-     -
-   * - M4
-     - 15
-     - 2
-     -
-   * - V1, V2, V3
-     -
-     -
-     - changed through the via instances of the new wiring
-   * - V4, M5 to M9 and their vias, base layers
-     - 0
-     - 0
-     - same
-
-Seven masks are cut again (M1, V1, M2, V2, M3, V3 and M4).
+``make b1-checks`` runs B0's checks with B1's inputs: the eight-lane level's project
+checks and the floorplan check on B1's final layout, then the spare, metal-revision
+and arrival checks, with B0's spare plan and bounds. B1's placement adds 16 clusters
+for reach where B0's added 17, so the check expects 72 clusters on the 21 um pitch.
+Spares keep 2.5 um from the running-sum accumulators in B1 (layout/b1.mk), where B0
+kept 5 um: B1's accumulators reach higher, and with 5 um the box that spares avoid
+reached into the halo of the partial-sum SRAMs, which left the box's upper part
+without a cluster in reach. One BUFx12f ahead of the clk_core root holds the mean
+arrival within 10 ps of A0's, where B0's BUFx4 added 25 ps.
+The tie check reads the metal revision 0x00 that the RTL sets. These checks were seen
+to fail on faulty copies of B0's layout (``make b0-checks-selftest``) and are not
+tested again on B1's.
 
 Verification of B1
 ------------------
 
-B1's bench is B0's with b1/model.patch and b1/tb.patch. The model and the bench take
-code 3 as RGBA8 UNORM, and the bench expects ID to read 0x4D470101. Each survivor of
-the level's mutant draw gets a directed case or a proof that it changes no output.
-Mutant 18 holds bit 24 of the synchronized beat count at 0 and first changes an output
-after 2^24 beats, far beyond the signed-off runs, so its case runs as
-``make b1-survivor-18`` outside the bench. ``make b1-survivor-18-mutant`` runs the same
-case on a copy with the mutant (tests/cases/b1_mutant_18.patch), where it must fail.
+B1's bench is B0's with b1/model.patch, b1/tb.patch, the ID of crossing/id.patch and
+the reset cases of crossing/tb.patch. The model and the bench take code 3 as RGBA8
+UNORM. Each survivor of the level's mutant draw gets a directed case or a proof that
+it changes no output. Mutant 18 of release 1.5's draw holds bit 24 of the synchronized
+beat count at 0 and first changes an output after 2^24 beats, far beyond the
+signed-off runs, so its case runs as ``make b1-survivor-18`` outside the bench.
+``make b1-survivor-18-mutant`` runs the same case on a copy with the mutant
+(tests/cases/b1_mutant_18.patch), where it must fail.
 
-Equivalence compares the netlist of B1's layout with the synthesized patched RTL, with
-scan_en held at 0. Sign-off is ``signoff run signoff/mipgen_l8_b1.toml`` with the
-release bars, then ``make b1-checks``, ``make b1-checks-selftest``,
-``make b1-eco-selftest``, ``make b1-masks`` and ``make check-lef-b1``. The record
-check needs a row of the level in runs/signoff.csv, so a recorded sign-off run of B1
-comes before the release run.
+Equivalence compares the placed netlist (in CI) and the final netlist with the
+synthesized patched RTL, with scan_en held at 0. Sign-off is ``signoff run
+signoff/mipgen_l8_b1.toml``, then ``make b1-checks`` and, with the views,
+``make check-lef-b1``.

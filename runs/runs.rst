@@ -592,3 +592,91 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 
      - 
      - build_time.rst
+   * - gating-b1-crossings-1
+     - B1 with the reset gating (commit b95ceb5)
+     - sign-off crossings on B1's placed layout: 5 reset-flop crossings into the other domain's synchronizers unlisted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - reset_gating.rst
+   * - gating-b1-crossings-2
+     - b95ceb5
+     - the same with the reset row and gating flops listed, 10 of 10 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - reset_gating.rst
+   * - gating-grade-partial-1
+     - mipgen_1250 (commit b95ceb5)
+     - first new layout; sign-off electrical failed, tile_tvalid with no port buffer
+     - +29.6
+     - 0
+     - +12.0
+     - 0
+     - 
+     - 
+     - 
+     - reset_gating.rst
+   * - gating-grade-signoff
+     - 94411fb
+     - second layout with the port-buffer hook; sign-off with --record, SIGNOFF PASS, 29 passed
+     - +29.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 65,309
+     - 10,352
+     - reset_gating.rst
+   * - gating-b1-signoff-1
+     - 94411fb
+     - first new layout of B1; SIGNOFF PASS, 29 passed; mean arrival 11.6 ps late against A0's
+     - +51.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 79,839
+     - 11,959
+     - reset_gating.rst
+   * - gating-b1-signoff-2
+     - b60e693
+     - BUFx12f root pad; SIGNOFF PASS, 29 passed, arrival +5.5 ps; spare check failed, 72 clusters, reach 26.8 um
+     - +38.0
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 79,746
+     - 11,956
+     - reset_gating.rst
+   * - gating-b1-signoff-3
+     - d8cf73b
+     - spare margin 2.5 um; sign-off with --record, SIGNOFF PASS, 29 passed; make b1-checks 10 of 10, arrival +8.0 ps at SS, spare reach 16.47 um
+     - +37.1
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 80,061
+     - 11,994
+     - reset_gating.rst
+   * - gating-benches
+     - commit 7a19da5
+     - reset cases from all ones with and without the gating, the APB reset case without it, the stale-acknowledge case and its mutant: all as required
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - reset_gating.rst
