@@ -176,8 +176,12 @@ $(GRADE_PLACED_V): $(GRADE_FLOW_RESULTS)/3_place.odb
 ci-grade-placed-checks: $(GRADE_PLACED_V)
 	CHECK_DEF=$(GRADE_PLACED_DEF) $(FLOW_OPENROAD) -exit -no_init scripts/check_placed.tcl
 
+# without release 1.0's layout, which CI does not build, as reference: the pins,
+# die, rows and macros against 1.0's are held by the sign-off's frozen check and
+# by make grade-checks
 ci-grade-floorplan: $(GRADE_PLACED_V)
-	$(MAKE) --no-print-directory grade-check-floorplan GRADE_FLOORPLAN_DEF=$(GRADE_PLACED_DEF) GRADE_FLOORPLAN_PREREQUISITE=
+	$(MAKE) --no-print-directory grade-check-floorplan GRADE_FLOORPLAN_DEF=$(GRADE_PLACED_DEF) GRADE_FLOORPLAN_PREREQUISITE= \
+		GRADE_REFERENCE_DEF=
 
 ci-grade-placed-early: $(GRADE_PLACED_V)
 	signoff run signoff/mipgen_1250.toml --early $(GRADE_PLACED_DEF) -j $(CI_JOBS) --out $(CI_DIR)/grade1250-placed-early
