@@ -553,3 +553,28 @@ off (225 s) and the early checks of B0's placed layout and B1's final DEF (212 s
 its proofs 124 s. The steps of the released levels (syntheses, equivalence and early
 checks of release 1.0, ECO 1 and the speed grade) wait behind these for threads and
 end the run, so it is 7 min 29 s longer than ci-steps-5 with B0.
+
+Run ci-steps-7: ``.ci/run`` on a clean clone of commit f7fc459 beside the project's
+lock, with an empty HOME, alone on the machine: 43 passed, 1 failed, in 31 min 13 s
+(1,873 s), 12,539 s of CPU. The table now takes B1 and mipgen_1250, both with the
+reset gating, as the levels under work: each runs its bench, coverage and mutants
+(645 s and 601 s at 7 threads), its synthesis and placement, the placed-layout and
+floorplan checks, the early check of the placed layout (412 s and 307 s) and the
+equivalence of the placed netlist; the reset cases take 33 s to 149 s each at 4
+threads. B0 is placed rather than routed. The one failure was the speed grade's
+floorplan check, whose reference, release 1.0's final DEF, CI does not build::
+
+   FAIL CHECK_REFERENCE_DEF /work/ci-gating/build/flow/results/asap7/mipgen/base/6_final.def cannot be read
+
+CI now runs that check without the reference (84 of 84 checks pass), and the pins,
+die, rows and macros against 1.0's stay with the sign-off's frozen check and ``make
+grade-checks``. The released levels' steps wait for threads behind the two function
+runs, and B0's synthesis started at 1,383 s; 12,539 s of CPU would fit in 14 min at 15
+threads.
+
+Run ci-steps-8: ``.ci/run`` on a clean clone of commit cd5e8a3 beside the lock, with an
+empty HOME, alone on the machine: 44 passed, 0 failed, in 36 min 51 s (2,211 s),
+14,753 s of CPU. The bench, coverage and mutants of B1 and mipgen_1250 took 731 s and
+626 s, their early checks 423 s and 393 s, and B0's early check, which starts last
+(B0's synthesis at 1,530 s), 532 s; the same steps took 10 to 30% longer than in
+ci-steps-7. The table was not reordered.

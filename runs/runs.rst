@@ -680,3 +680,25 @@ area placed, without macros. A dash means the stage did not produce the figure.
      - 
      - 
      - reset_gating.rst
+   * - ci-steps-7
+     - commit f7fc459
+     - CI's 44 steps with B1 and mipgen_1250 under work, 43 passed in 31 min 13 s; the speed grade's floorplan check lacked its reference
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - build_time.rst
+   * - ci-steps-8
+     - commit cd5e8a3
+     - CI's 44 steps, 44 passed in 36 min 51 s, empty HOME, beside the lock
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - build_time.rst
